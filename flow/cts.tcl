@@ -252,7 +252,8 @@ foreach gate [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    # A Verilog module shares one name space between cells and nets.
+    set net [odb::dbNet_create $block ${name}_gclk]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     foreach iterm $group {
