@@ -40,7 +40,7 @@ proc place_at {inst x y} {
 proc trunk_buffer {name input x y} {
   global block trunk_cell
   set inst [odb::dbInst_create $block [master $trunk_cell] $name]
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

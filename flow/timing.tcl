@@ -95,7 +95,7 @@ dict for {tree driver} $roots {
   set tree_net [$output getNet]
   lassign [$driver getLocation] x y
   $output disconnect
-  set net [odb::dbNet_create $block clock_pad_${tree}_0]
+  set net [odb::dbNet_create $block clock_pad_${tree}_net0]
   $net setSigType CLOCK
   $output connect $net
   for {set index 1} {$index <= $count} {incr index} {
@@ -104,7 +104,7 @@ dict for {tree driver} $roots {
     if {$index == $count} {
       set net $tree_net
     } else {
-      set net [odb::dbNet_create $block clock_pad_${tree}_$index]
+      set net [odb::dbNet_create $block clock_pad_${tree}_net$index]
       $net setSigType CLOCK
     }
     [$buffer findITerm Y] connect $net
