@@ -291,6 +291,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
 
+# The builder leaves some branch and leaf buffers 70 to 120 um from their
+# sinks, with up to 184 ps of slew at a clock pin. Buffers on every clock wire
+# over 40 um bring each pin under the 60 ps limit at TT.
+repair_clock_nets -max_wire_length 40
+
 detailed_placement
 check_placement -verbose
 

@@ -211,7 +211,19 @@ foreach entry $chains {
     error "scan_in\[$index\] or scan_out\[$index\] is missing"
   }
 
-  set previous [$scan_in getNet]
+  # The input port gets its own buffer at the pin, like every other input.
+  set in_net [odb::dbNet_create $block "scan_in_$index"]
+  set input_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$index"]
+  [$input_buffer findITerm A] connect [$scan_in getNet]
+  [$input_buffer findITerm Y] connect $in_net
+  set pin  [$scan_in getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer getHeight])}]
+  $input_buffer setLocation $x $y
+  $input_buffer setPlacementStatus PLACED
+
+  set previous $in_net
   foreach inst $head {
     set previous [link $previous $inst]
   }
