@@ -24,7 +24,7 @@ RUN          = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(LOG_DIR)/runtime.txt
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 .PHONY: all synth floorplan scan pdn global_place stitch place reports image mutants model-check unit-tests four-state gated-share gated-share-fault \
-        check-floorplan check-floorplan-fault early bench ci clean-flow
+        check-floorplan check-floorplan-fault early bench bench-fault ci clean-flow
 
 all: reports image
 
@@ -189,6 +189,10 @@ early: $(BUILD_DIR)/place.odb
 bench:
 	signoff run signoff/iqc.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff/bench
 
+# The memory row check must fire on a read and write of one row after reset.
+bench-fault:
+	sh tests/faults/extra_slot_credit.sh
+
 mutants:
 	signoff run signoff/iqc.toml --only mutants -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/mutants
 
@@ -286,7 +290,7 @@ signoff: $(BUILD_DIR)/final.gds
 	tail -n 60 $(LOG_DIR)/signoff.log; \
 	exit $$status
 
-ci: model-check unit-tests four-state bench mutants check-floorplan check-floorplan-fault gated-share gated-share-fault early
+ci: model-check unit-tests four-state bench bench-fault mutants check-floorplan check-floorplan-fault gated-share gated-share-fault early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.spef $(BUILD_DIR)/synth.v $(BUILD_DIR)/reports $(BUILD_DIR)/logs

@@ -79,6 +79,16 @@ tracker (its own nine cycles, exactly) and in the top (from the IFFT's last
 word of a data block to the update at the derotator, at most 13 cycles),
 which fail the run when broken.
 
+The two-port memory model fails the run on a read and a write of one row in
+one cycle, which the design must never make (IQC design review, DR-13). Each
+run holds every assertion off (``$assertoff``) from time 0 until the
+power-up reset pins are released, and turns them on (``$asserton``) for the
+rest of the run, later resets included. The flops are reset on clock edges,
+so on the first edges the memories see enables and addresses from the flops'
+start state, which the gate simulation sets to all ones or to random values.
+The Icarus four-state bench has no ``$assertoff`` and keeps the check on,
+but an unknown enable does not enter it.
+
 3. Unit tests
 =============
 
@@ -169,11 +179,13 @@ nothing, an unconstrained endpoint, an illegal macro and an unconnected
 supply. Each was seen failing once by hand, on an SDC port name that matches
 nothing, unconnected scan inputs, a reorder bank moved into the keep-out and
 a disconnected VDD pin. Each project check has a committed failing case, listed below. CI runs the
-first two, and the others run on the routed database.
+first three, and the others run on the routed database.
 
 =========================  ==========================================  ========================
 Check                      Planted fault                               Make target
 =========================  ==========================================  ========================
+Memory row check           one slot credit too many in the output      ``bench-fault``
+                           buffer, ``test=throughput`` from all ones
 Floorplan target check     a mirrored memory                           ``check-floorplan-fault``
 Gated-flop share           the back region's gate bypassed             ``gated-share-fault``
 Scan shift simulation      two scan inputs of chain 5 swapped          ``scan-sim-fault``
@@ -225,6 +237,9 @@ tables.
 The following weaknesses are known and not yet answered by a test or a
 change.
 
+- The memory row check is off during the power-up reset, from time 0 until
+  the reset pins are released, so a read and a write of one row in that
+  window is not reported. Its planted fault is simulated on the RTL only.
 - The memories are not held off in ``shift``. The chain contents drive their
   enables and addresses, so they are written during shift, and the memory
   model reported 831 reads and writes of one row in one cycle in a

@@ -1839,6 +1839,11 @@ module iqc_tb;
     set_rx_period(LINE_PERIOD_NS);
     read_index();
 
+    // Assertions stay off until the power-up reset is released. The resets act
+    // on clock edges, so on the first edges the memory models would judge the
+    // random start state of the flops that drive their pins.
+    $assertoff;
+
     // Power-up reset: the pins fall just after time 0 so that each has an edge
     clocks_on = 1'b1;
     #(0.1);
@@ -1849,6 +1854,7 @@ module iqc_tb;
     core_rst_n = 1'b1;
     rx_rst_n   = 1'b1;
     cfg_rst_n  = 1'b1;
+    $asserton;
     repeat (8) @(cfg_drive);
 
     $display("test %s, core_clk %0.3f ns", test_name, core_period_ns);

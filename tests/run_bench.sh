@@ -19,8 +19,12 @@ period_ns=0.941
 cd "$root"
 mkdir -p "$build"
 
-# Sources: the design list when there is one, else every RTL file
-if [ -f design.json ]; then
+# Sources: the design list when there is one, else every RTL file.
+# BENCH_FILES names a file of RTL paths, one a line, in place of the design
+# list; a fault run uses it to swap in a changed copy of one file.
+if [ -n "${BENCH_FILES:-}" ]; then
+  mapfile -t rtl < <(grep -v '^[[:space:]]*$' "$BENCH_FILES")
+elif [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 else
   rtl=(rtl/*.sv)
@@ -35,7 +39,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
   --Mdir "$build/obj" -Irtl -Itb "${models[@]}" "${rtl[@]}" "${bench[@]}" \
   > "$build/build.log" 2>&1 || { grep -m5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 2; }
-make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+make -s -C "$build/obj" -f Vbench.mk -j "${NUM_THREADS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
   > "$build/compile.log" 2>&1 || { echo "compile failed, see $build/compile.log"; exit 2; }
 
 # Runs
@@ -44,7 +48,8 @@ failed=0
 total_cpu=0
 for test in "${tests[@]}"; do
   log="$build/run.$test.log"
-  "$build/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+  # BENCH_PLUSARGS adds options to every run, such as a start state
+  "$build/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" ${BENCH_PLUSARGS:-} > "$log" 2>&1
   code=$?
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -1)
   total_cpu=$(python3 -c "print(round($total_cpu + ${cpu:-0}, 2))")
