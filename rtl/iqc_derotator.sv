@@ -38,9 +38,11 @@ module iqc_derotator #(
   logic                      queue_push;
   logic [2:0]                queue_count;
   logic [2:0]                queue_tail;
-  logic [7:0]                queue_block [QUEUE_DEPTH];
-  logic [31:0]               queue_freq  [QUEUE_DEPTH];
-  logic [31:0]               queue_phase [QUEUE_DEPTH];
+  // Packed, so that synthesis keeps every entry bit as its own register
+  // rather than inferring a memory and merging entry pairs into one word
+  logic [QUEUE_DEPTH-1:0][7:0]  queue_block;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_freq;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_phase;
   logic [7:0]                head_distance;
   logic                      update_ready;
   logic [31:0]               landing_freq;
