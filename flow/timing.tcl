@@ -124,7 +124,12 @@ dict for {tree driver} $roots {
 }
 report_clock_latency -digits 1
 
+# Both modes hold test_mode and scan_en by case analysis, so repair passes
+# over their nets. The tree moved the clock muxes that test_mode selects, and
+# one inverter was left driving the rx and cfg muxes 70 um apart.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 15
 
