@@ -191,7 +191,7 @@ The status gives the run or test that now covers each finding.
 2. Open suspicions
 ==================
 
-The reviewers also raised suspicions without a failing case. Each is listed
+The review also raised suspicions without a failing case. Each is listed
 below with its handling.
 
 .. list-table::
