@@ -3,10 +3,11 @@
 // ============================================================================
 
 module iqc_butterfly #(
-  parameter int W       = 12,
-  parameter int SCALE   = 0,
-  parameter bit INVERSE = 1'b0,
-  parameter bit EIGHTH  = 1'b0
+  parameter int W           = 12,
+  parameter int SCALE       = 0,
+  parameter bit INVERSE     = 1'b0,
+  parameter bit EIGHTH      = 1'b0,
+  parameter bit TIED_SELECT = 1'b0
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -35,6 +36,7 @@ module iqc_butterfly #(
   localparam int HALF       = 1 << (SHIFT - 1);
   localparam int LIMIT_HIGH = (1 << (W - 1)) - 1;
   localparam int LIMIT_LOW  = -(1 << (W - 1));
+  localparam bit TIED       = TIED_SELECT && !EIGHTH;
 
   logic signed [W+1:0]       real_plus_imag;
   logic signed [W+1:0]       real_minus_imag;
@@ -111,13 +113,30 @@ module iqc_butterfly #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      operand_real        <= select_real;
-      operand_imag        <= select_imag;
-      operand_negate_real <= select_negate_real;
-      operand_negate_imag <= select_negate_imag;
-      operand_full        <= select_full;
+      operand_real <= select_real;
+      operand_imag <= select_imag;
     end
   end
+
+  // Operand flags. A lane whose in_pass and in_octant are tied at the
+  // instance takes its flags as constants, not as flops that only ever load
+  // one value, so that the RTL and the netlist have the same flops. Lanes
+  // with eighth-turn twiddles keep their flags registered.
+  generate
+    if (TIED) begin : g_tied
+      assign operand_negate_real = select_negate_real;
+      assign operand_negate_imag = select_negate_imag;
+      assign operand_full        = select_full;
+    end else begin : g_flags
+      always_ff @(posedge clk) begin
+        if (in_valid) begin
+          operand_negate_real <= select_negate_real;
+          operand_negate_imag <= select_negate_imag;
+          operand_full        <= select_full;
+        end
+      end
+    end
+  endgenerate
 
   generate
     if (EIGHTH) begin : g_eighth
@@ -211,10 +230,20 @@ module iqc_butterfly #(
 
       always_ff @(posedge clk) begin
         if (valid_1) begin
-          rounded_real        <= ROUNDED'(full_real >>> SHIFT);
-          rounded_imag        <= ROUNDED'(full_imag >>> SHIFT);
-          rounded_negate_real <= operand_negate_real;
-          rounded_negate_imag <= operand_negate_imag;
+          rounded_real <= ROUNDED'(full_real >>> SHIFT);
+          rounded_imag <= ROUNDED'(full_imag >>> SHIFT);
+        end
+      end
+
+      if (TIED) begin : g_tied
+        assign rounded_negate_real = operand_negate_real;
+        assign rounded_negate_imag = operand_negate_imag;
+      end else begin : g_flags
+        always_ff @(posedge clk) begin
+          if (valid_1) begin
+            rounded_negate_real <= operand_negate_real;
+            rounded_negate_imag <= operand_negate_imag;
+          end
         end
       end
     end

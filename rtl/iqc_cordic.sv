@@ -24,6 +24,18 @@ module iqc_cordic #(
     16'd163, 16'd326, 16'd651,  16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
+  // Sum of the first count angles
+  function automatic logic [15:0] angle_sum(input int count);
+    logic [15:0] sum;
+    sum = '0;
+    for (int k = 0; k < count; k++) begin
+      sum = sum + ANGLE[16*k +: 16];
+    end
+    return sum;
+  endfunction
+
+  localparam logic [15:0] ANGLE_TOTAL = angle_sum(ITERATIONS);
+
   logic [STAGES-1:0]       stage_valid;
   logic [STAGES-1:0]       stage_enable;
   logic                    negative;
@@ -65,6 +77,10 @@ module iqc_cordic #(
   assign z_next[0] = {negative, 15'd0} + (first_positive ? ANGLE[15:0] : -ANGLE[15:0]);
 
   // Iterations 1 to 13, registered before 1, 3, 5, 7, 9 and 11
+  // Bits of z that never vary are tied, not registered, so that the RTL and
+  // the netlist have the same flops. Entering iteration 1, z is 2**13 or
+  // -2**13 plus a multiple of 2**15, which fixes bits 13 to 0. Each later
+  // step adds or subtracts one angle, so bit 0 keeps the parity of the sum.
   for (genvar i = 1; i < ITERATIONS; i++) begin : g_iteration
     localparam int NARROW = WIDTH + 3 - i;
 
@@ -77,13 +93,18 @@ module iqc_cordic #(
     logic signed [NARROW-1:0] y_sum;
 
     if (i % 2 == 1 && i < ITERATIONS - 1) begin : g_register
+      localparam int          FIXED_BITS = (i == 1) ? 14 : 1;
+      localparam logic [15:0] FIXED_Z    = angle_sum(i);
+
       always_ff @(posedge clk) begin
         if (stage_enable[i / 2]) begin
-          x_start <= x_next[i-1];
-          y_start <= y_next[i-1];
-          z_start <= z_next[i-1];
+          x_start                <= x_next[i-1];
+          y_start                <= y_next[i-1];
+          z_start[15:FIXED_BITS] <= z_next[i-1][15:FIXED_BITS];
         end
       end
+
+      assign z_start[FIXED_BITS-1:0] = FIXED_Z[FIXED_BITS-1:0];
     end else begin : g_chain
       assign x_start = x_next[i-1];
       assign y_start = y_next[i-1];
@@ -102,11 +123,13 @@ module iqc_cordic #(
     assign z_next[i] = positive ? z_start + ANGLE[16*i +: 16] : z_start - ANGLE[16*i +: 16];
   end
 
-  // Angle
+  // Angle, bit 0 fixed by the parity of all angles
   always_ff @(posedge clk) begin
     if (stage_enable[STAGES-1]) begin
-      out_angle <= z_next[ITERATIONS-1];
+      out_angle[15:1] <= z_next[ITERATIONS-1][15:1];
     end
   end
+
+  assign out_angle[0] = ANGLE_TOTAL[0];
 
 endmodule

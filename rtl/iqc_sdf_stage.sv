@@ -180,10 +180,11 @@ module iqc_sdf_stage #(
       assign difference_imag = (W + 1)'(x0_imag) - (W + 1)'(x1_imag);
 
       iqc_butterfly #(
-        .W       (W),
-        .SCALE   (SCALE),
-        .INVERSE (INVERSE),
-        .EIGHTH  (EIGHTH)
+        .W           (W),
+        .SCALE       (SCALE),
+        .INVERSE     (INVERSE),
+        .EIGHTH      (EIGHTH),
+        .TIED_SELECT (1'b1)
       ) u_lane0 (
         .clk                (clk),
         .reset              (reset),
@@ -199,10 +200,11 @@ module iqc_sdf_stage #(
       );
 
       iqc_butterfly #(
-        .W       (W),
-        .SCALE   (SCALE),
-        .INVERSE (INVERSE),
-        .EIGHTH  (EIGHTH)
+        .W           (W),
+        .SCALE       (SCALE),
+        .INVERSE     (INVERSE),
+        .EIGHTH      (EIGHTH),
+        .TIED_SELECT (1'b1)
       ) u_lane1 (
         .clk                (clk),
         .reset              (reset),
