@@ -250,6 +250,15 @@ change.
   unknown and are not checked.
 - The scan shift simulation uses the kit's RVT models for the LVT and SLVT
   cells of the netlist, since the kit ships no others.
+- No capture mode is timed. In ``shift`` every domain runs on ``scan_clk``
+  through trees whose latencies differ by about 300 ps, and the crossings
+  from ``rx_clk`` into the FIFO's read registers and synchronizers miss hold
+  (sign-off trial on run r08). A capture on ``scan_clk`` would see the same
+  misses.
+- The fixed-twiddle butterflies of FFT stage 8 take their select flags
+  straight from the tied pass and octant inputs (``TIED_SELECT``). The
+  parameter is correct only while those inputs are tied at the instance, and
+  no check enforces it.
 - The Liberty views carry no derate: ``write_timing_model`` ignores
   ``set_timing_derate``, so the 5% OCV and the memories' 10% must be applied
   to the ``iqc`` cell at the top (IQC integration notes).

@@ -25,10 +25,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 
-# M7 straps carry the mesh down to M6. A stack from M5 straight to M8 left
-# M6 landings 1.6 um tall, over the deck's 640 nm limit (M6.W.2). M7 carries
-# almost no signal routing (0.09% at global route in run r08).
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.700
+# M6 and M8 both run east-west. Each M8 strap lies in the gap between two M6
+# pairs and is joined to the M5 straps below by stacked vias, so that M7 holds
+# only via landings.
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 2.749
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 5.000
 
@@ -36,10 +35,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen's default cut pitch breaks the V6 spacing (45 nm) and the V8
-# spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+# pdngen's default cut pitch breaks the V6 spacing (45 nm) in the stack and
+# the V8 spacing in the mesh.
+# A full stack under each 1.6 um M8 strap leaves M6 landings 1.6 um tall,
+# over the deck's 640 nm limit (M6.W.2), so the stack has six cut rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------

@@ -439,7 +439,7 @@ foreach net [$block getNets] {
         continue
       }
       set layer [[$box getTechLayer] getName]
-      if {$layer eq "M7" && max([$box dx], [$box dy]) > [dbu_of 1.0]} {
+      if {$layer eq "M7" && max([$box getDX], [$box getDY]) > [dbu_of 1.0]} {
         fail "[$net getName] has a strap on M7"
         break
       }
