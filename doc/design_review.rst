@@ -38,8 +38,10 @@ The status gives the run or test that now covers each finding.
      - four-state Icarus simulation, test=reset_core, test=reset_rx, gate
        simulation from random starts
      - bench runs pass (commit 931a83b); four-state Icarus simulation passes
-       in every landing (make four-state); gate simulation waits for the
-       final netlist (run r08 stopped in detailed route)
+       in every landing (make four-state); gate simulation passes from
+       three random starts on both netlists of run r09, and from all ones
+       stops on the memory row check before reset (bench holds assertions
+       off until reset from commit 48c1f2d)
    * - DR-2
      - An IFFT word held time samples t and t+256, and every word carried
        data, so no buffer word was free when block n+1 arrived at full rate.
@@ -103,7 +105,7 @@ The status gives the run or test that now covers each finding.
        ``set_max_delay``.
      - test=reset_core, test=reset_rx, test=reset_cfg
      - reset runs pass; reset paths meet their bound at placement (run r04);
-       their routed slack waits for the whole sign-off run
+       every reset path meets its bound in the sign-off run of run r09
    * - DR-7
      - Flush blocks correlate to zero. Their angle of about 100 degrees
        enters the loop filter and leaves about 25 degrees per block of
@@ -125,8 +127,8 @@ The status gives the run or test that now covers each finding.
      - trunk arrival and skew report at SS and FF after clock tree synthesis
        and after routing
      - trees padded to one median latency (455.9 to 473.2 ps); skew over
-       all ``core_clk`` sinks 121.9 ps at SS and 93.9 ps at FF after the
-       tree (run r08): open, listed in the pending list
+       all ``core_clk`` sinks 112.2 ps at SS and 84.7 ps at FF after
+       routing (run r09): open, listed in the pending list
    * - DR-9
      - The plan's outline of 215 x 126 um gives 57.7% utilization by its own
        rule, which gives about 224 x 132 um.

@@ -25,9 +25,15 @@ r05    d0d721b  placement  10     -16.0      -39.2        n/a     n/a       n/a 
 r06    0ce7008  placement  10     -16.0      -39.2        n/a     n/a       n/a    279.7 x 166.3
 r07    9cee561  timing     10     -75.8      -1,791.5     -28.9   n/a       n/a    279.7 x 166.3
 r08    ea0feb2  route      10     -59.9      -898.2       -11.7   0         n/a    279.7 x 166.3
+r09    4964a80  sign-off   10     -28.3      -83.8        -17.1   0         10     279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
-WNS and TNS are those of ``core_clk``. Runs r01 to r06 have ideal clocks.
+Run r09 is a clean clone signed off by ``make signoff``. Its row gives the
+sign-off command's figures on extracted parasitics: setup at SS and hold at FF
+in ``func``. In ``shift`` hold misses by 175.7 ps at SS, and the deck's
+sample found 195 DRC markers besides the router's 10 violations (record of
+run r09). The record of the sign-off trial on run r08 gives that database's
+verdict and the fixes that followed. WNS and TNS are those of ``core_clk``. Runs r01 to r06 have ideal clocks.
 Run r07 is a set of clock tree trials on run r06's placed database, and its
 row gives the last trial after repair, which was then allowed to break setup
 while repairing hold. Run r08 is a clean clone built by make. Its row gives
