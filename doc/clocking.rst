@@ -172,8 +172,10 @@ ungated        302.9 ps    9            456.4 ps
 
 The insertion delay and skew of ``core_clk`` were planned as below. The
 limits are the specification's. The results after the tree come from run
-r08 at SS with placement parasitics. The project's clock report gives the
-routed figures at SS and FF, and the run record of run r08 lists them.
+r08 at SS with placement parasitics. After routing, on extracted
+parasitics, the project's clock report gave 534.5 ps of insertion and
+112.2 ps of skew at SS, with the gates reached at 158.8 to 174.3 ps (run
+r09, whose record lists the FF figures).
 
 ====================================  =========  ===================  =============
 Item                                  Plan       Limit                After tree
