@@ -36,9 +36,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's default cut pitch breaks the V6 spacing (45 nm) in the stack and
-# the V8 spacing in the mesh.
-# A full stack under each 1.6 um M8 strap leaves M6 landings 1.6 um tall,
-# over the deck's 640 nm limit (M6.W.2), so the stack has six cut rows.
+# the V8 spacing in the mesh. A full stack under each 1.6 um M8 strap leaves
+# M6 landings 1.6 um tall, over the deck's 640 nm limit (M6.W.2), so the
+# stack has six cut rows.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
