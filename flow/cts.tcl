@@ -160,8 +160,12 @@ foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
 
-# Double width and spacing on the trunk
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunk, at the default width. The kit's width tables
+# allow 24 nm and then 120 nm on M4 and M5 and forbid even multiples of the
+# minimum on M4 to M7: the double width of run r09 left 9 non-rectangular
+# shapes on M5 that the router could not clear in 55 passes, and 2 M4.W.3
+# markers near the hub.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
-open_stage timing
+open_stage shift_hold
 read_corners
 set ::clock_tree_built 1
 read_constraints constraints/iqc_func.sdc
