@@ -232,14 +232,16 @@ M1, M2     east-west    0.018                          rails on the standard-cel
 M5         north-south  0.120  0.072    5.4    0.300   straps over the cells and across the macros
 M6         east-west    0.288  0.096    5.4    0.513   straps over the cells and across the macros
 M7                                                     via landings only
-M8         east-west    1.600  9.200    21.6   2.749   mesh
+M8         east-west    0.600  2.100    5.4    1.800   mesh, a VDD and a VSS strap in each M6 gap
 M9         north-south  1.600  9.200    21.6   5.000   mesh with the block's supply pins
 =========  ===========  =====  =======  =====  ======  ==========================================
 
 The rails connect to M2 and through stacked vias to M5, and M5 connects to M6
 where they cross. M6 and M8 both run east-west, so M8 does not connect to M6.
-Each M8 strap lies in the gap between two M6 pairs and joins the M5 straps
-below it through vias stacked over M6 and M7. M7 therefore holds only the
+A VDD and a VSS strap of M8 lie in each gap between two M6 pairs, and each
+joins the M5 straps below it through vias stacked over M6 and M7. The 0.6 um
+M8 width bounds each stack to seven cut rows, so that its M6 landing stays
+under the deck's 640 nm width limit. M7 therefore holds only the
 landings of those stacks. M8 joins M9 where they cross. The default cut pitch
 of the grid generator breaks the V6 spacing in the stacks and the V8 spacing
 in the mesh, so those cuts are set at 0.078 and 0.114 um. Each net has a pin

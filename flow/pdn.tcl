@@ -25,10 +25,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 
-# M6 and M8 both run east-west. Each M8 strap lies in the gap between two M6
-# pairs and is joined to the M5 straps below by stacked vias, so that M7 holds
-# only via landings.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 2.749
+# M6 and M8 both run east-west. A VDD and a VSS strap of M8 lie in each gap
+# between two M6 pairs, and each is joined to the M5 straps below by stacked
+# vias, so that M7 holds only via landings. At 0.6 um the M8 strap bounds the
+# stack to seven cut rows and its M6 landing under the deck's 640 nm (M6.W.2).
+# On run r09's placement and powers, the grid's static drop on VDD was 4.20%
+# with one 1.6 um M8 strap a net every 21.6 um and a full stack, 6.16% with
+# that stack cut to six rows, 2.85% at 10.8 um, and 1.88% with this grid
+# (OpenROAD's analyze_power_grid on the M9 straps, the 3% limit's powers).
+add_pdn_stripe -grid core -layer M8 -width 0.600 -spacing 2.100 -pitch 5.400 -offset 1.800
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.600 -offset 5.000
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -36,10 +41,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's default cut pitch breaks the V6 spacing (45 nm) in the stack and
-# the V8 spacing in the mesh. A full stack under each 1.6 um M8 strap leaves
-# M6 landings 1.6 um tall, over the deck's 640 nm limit (M6.W.2), so the
-# stack has six cut rows.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+# the V8 spacing in the mesh.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
