@@ -89,8 +89,13 @@ keep-out. The root multiplexer and the first trunk buffer stand beside the
 pin, and one wire runs from there to a ``BUFx16f`` hub at the centre of the
 die. From the hub, one buffer on each branch drives its regional gate, and a
 fifth buffer feeds the ungated tap. Every trunk cell is placed by the script
-and fixed. The trunk nets carry a non-default rule of double width and
-double spacing. The cells of run r08 are listed below.
+and fixed. The trunk nets carry a non-default rule of double spacing at the
+default width. The kit allows no double width on the signal layers: its width
+tables give 24 nm and then 120 nm on M4 and M5, and its rules forbid an even
+multiple of the minimum width on M4 to M7. The double width used up to run
+r09 left 9 non-rectangular M5 shapes that the router did not clear and 2
+M4.W.3 markers near the hub (record of run r09). The cells of run r08 are
+listed below.
 
 =========================  ===========  ==================  ==================
 Cell                       Master       Place (um)          Drives
@@ -376,8 +381,17 @@ lockup latches meet the skew of ``scan_clk`` between the ``core_clk`` tree and
 the ``cfg_clk`` or ``rx_clk`` tree, which they cover up to half a
 ``scan_clk`` period. In ``func``, the latch paths of chain 1 are rx to core
 crossings under the bound of section 1, and those of chain 0 are synchronous
-``cfg_clk`` to ``core_clk`` paths. The scan shift simulation through every
-chain is not written yet.
+``cfg_clk`` to ``core_clk`` paths.
+
+Outside the chains, ``shift`` also times every path between the ``core_clk``
+tree and the shorter ``rx_clk`` and ``cfg_clk`` trees within ``scan_clk``,
+and run r09 failed hold on 52 of them by up to 175.7 ps at SS. The flow
+therefore repairs hold in ``shift`` in a stage of its own between the timing
+repair and global route (``make shift_hold``), with the shift SDC read in a
+session of its own and ``scan_en`` left free, so that both the scan and the
+functional inputs of every register are timed under ``scan_clk``. On run
+r09's timing database the stage found 828 failing endpoints (worst -135.5 ps
+at SS on placement parasitics) and left none, with 1,370 delay buffers.
 
 7. Port budgets
 ===============

@@ -234,8 +234,9 @@ below with its handling.
        first synthesis (DR-11).
      - checked at synthesis: the estimate was low (run r01, DR-11)
    * - Trunk RC if routed below M5
-     - The trunk and branches carry a non-default rule of double width and
-       spacing (IQC clocking, section 3.1). The router is not bound to M5
-       to M7 for them.
+     - The trunk and branches carry a non-default rule of double spacing
+       at the default width, since the kit allows no double width on M4 to
+       M7 (IQC clocking, section 3.1). The router is not bound to M5 to M7
+       for them.
      - trunk arrival 149.0 to 150.7 ps at SS after the tree (run r08);
        routed figure waits for the end of the route
