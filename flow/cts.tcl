@@ -296,9 +296,13 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
 
 # The builder leaves some branch and leaf buffers 70 to 120 um from their
-# sinks, with up to 184 ps of slew at a clock pin. Buffers on every clock wire
-# over 40 um bring each pin under the 60 ps limit at TT.
-repair_clock_nets -max_wire_length 40
+# sinks, with up to 184 ps of slew at a clock pin. repair_clock_nets
+# -max_wire_length 40 brought each pin under the 60 ps limit at TT with 100
+# buffers on 54 nets, but on the placed design of run r11 it moved the latest
+# core_clk sink from 528.3 to 579.0 ps at SS (569.9 ps with only BUFx12f),
+# since the builder does not balance the branches again, and the timing
+# stage then started 52 ps worse in setup. The repair is left out, and the
+# slew at those pins stays a listed miss.
 
 detailed_placement
 check_placement -verbose
