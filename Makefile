@@ -111,6 +111,23 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
 	$(RUN) flow/gds.sh > $(LOG_DIR)/gds.log
 
+# An ECO round on the routed database: setup and hold repair in func on its
+# extracted parasitics, then an incremental route. It is not in the chain to
+# GDS: its one trial showed that the incremental route works over the whole
+# die, at the cost of a first pass of the full router (record of run r10).
+.PHONY: extract-route eco extract-fault
+extract-route: $(BUILD_DIR)/detail_route.spef
+$(BUILD_DIR)/detail_route.spef: $(BUILD_DIR)/detail_route.odb flow/extract.tcl $(COMMON)
+	STAGE=detail_route $(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_detail_route.log
+
+eco: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.spef flow/eco.tcl $(FUNC_SDC) $(COMMON)
+	$(RUN) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log
+
+# Extraction must refuse a database with unrouted nets.
+extract-fault: $(BUILD_DIR)/global_route.odb
+	sh tests/faults/unrouted_extract.sh
+
 .PHONY: image-final
 image-final: $(BUILD_DIR)/reports/final.png
 $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb flow/image.py
