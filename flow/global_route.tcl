@@ -20,7 +20,10 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+# Run r09's extracted hold at FF came out up to 27 ps below this stage's
+# estimate (11 endpoints, worst -17.1 ps after a 10 ps margin), so the margin
+# is 25 ps.
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
