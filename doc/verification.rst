@@ -192,6 +192,7 @@ Scan shift simulation      two scan inputs of chain 5 swapped          ``scan-si
 Clock report               a delay chain ahead of the coef gate        ``clock-report-fault``
 SLVT share                 35% of the logic swapped to SLVT            ``slvt-share-fault``
 Hand-off views             each view corrupted in turn (nine cases)    ``views-fault``
+Extraction of a stage      the globally routed database                ``extract-fault``
 =========================  ==========================================  ========================
 
 The block is one flat level, so no timing across a hierarchy is needed. A
@@ -259,6 +260,17 @@ change.
   straight from the tied pass and octant inputs (``TIED_SELECT``). The
   parameter is correct only while those inputs are tied at the instance, and
   no check enforces it.
+- The sign-off rtl check proves 21,240 of the 21,324 registers' next states
+  and leaves 84 compare points in the derotator's sums to 20,000 random
+  cycles (run r11's timing-stage netlist): those points are simulated, not
+  proved.
+- Shift-mode hold is repaired on the scan inputs only: a scan flop's D input
+  captures nothing while ``scan_en`` is high, and delay there lands on
+  functional paths (record of run r10, section 5 and commit fd36b67). The
+  sign-off command times those D inputs in ``shift`` too, and run r09 failed
+  hold on 52 of them, the ``rx_clk`` to ``core_clk`` crossings.
+- The ECO round on the routed database is not in the chain to GDS (record of
+  run r10), so routed hold and setup are the flow's own.
 - The Liberty views carry no derate: ``write_timing_model`` ignores
   ``set_timing_derate``, so the 5% OCV and the memories' 10% must be applied
   to the ``iqc`` cell at the top (IQC integration notes).
