@@ -39,9 +39,10 @@ The status gives the run or test that now covers each finding.
        simulation from random starts
      - bench runs pass (commit 931a83b); four-state Icarus simulation passes
        in every landing (make four-state); gate simulation passes from
-       three random starts on both netlists of run r09, and from all ones
-       stops on the memory row check before reset (bench holds assertions
-       off until reset from commit 48c1f2d)
+       three random starts on both netlists of run r09; from all ones it
+       stopped there on the memory row check before reset, and with the
+       bench holding assertions off until reset (commit 48c1f2d) every test
+       passes from all ones too on both netlists of run r11
    * - DR-2
      - An IFFT word held time samples t and t+256, and every word carried
        data, so no buffer word was free when block n+1 arrived at full rate.
@@ -128,7 +129,8 @@ The status gives the run or test that now covers each finding.
        and after routing
      - trees padded to one median latency (455.9 to 473.2 ps); skew over
        all ``core_clk`` sinks 112.2 ps at SS and 84.7 ps at FF after
-       routing (run r09): open, listed in the pending list
+       routing (run r09), 142.9 ps at SS and 93.7 ps at FF after the tree
+       (run r11): open, listed in the pending list
    * - DR-9
      - The plan's outline of 215 x 126 um gives 57.7% utilization by its own
        rule, which gives about 224 x 132 um.
@@ -238,5 +240,7 @@ below with its handling.
        at the default width, since the kit allows no double width on M4 to
        M7 (IQC clocking, section 3.1). The router is not bound to M5 to M7
        for them.
-     - trunk arrival 149.0 to 150.7 ps at SS after the tree (run r08);
-       routed figure waits for the end of the route
+     - trunk arrival 149.0 to 150.7 ps at SS after the tree with double
+       width (run r08), 158.8 to 174.3 ps after routing (run r09); 161.1 to
+       163.9 ps after the tree at the default width (run r11): open, listed
+       in the pending list
