@@ -27,7 +27,7 @@ r07    9cee561  timing     10     -75.8      -1,791.5     -28.9   n/a       n/a 
 r08    ea0feb2  route      10     -59.9      -898.2       -11.7   0         n/a    279.7 x 166.3
 r09    4964a80  sign-off   10     -28.3      -83.8        -17.1   0         10     279.7 x 166.3
 r10    475183a  trials     10     n/a        n/a          n/a     n/a       n/a    279.7 x 166.3
-r11    fc84aa6  route      10     -76.9      -603.9       +8.2    0         n/a    279.7 x 166.3
+r11    fc84aa6  route      10     -76.9      -603.9       +8.2    0         1      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
 Run r10 is a set of trials on run r09's databases (shift-mode hold, power grid, ECO, tree options and the clock-net repair), with no figures of its own in this table. Run r11 is a clean clone built with this round's fixes; its row gives global route with estimated parasitics (record of run r11). Run r09 is a clean clone signed off by ``make signoff``. Its row gives the

@@ -43,7 +43,16 @@ shift_hold        132 s       3.2 GB       539 endpoints, worst -43.5 ps at SS; 
                                            buffers; after: +26.9 ps SS, +13.0 ps FF
 global_route      2,167 s     4.2 GB       no overflow, 822,513 um; setup -76.9 ps, TNS
                                            -603.9 ps, hold +8.2 ps; 663 hold buffers
+detail_route      8,574 s     43.2 GB      1 router violation after 64 passes (M2 spacing
+                                           at the keep-out's west edge), 596,792 um,
+                                           1,399,346 vias, no antenna violation
 ================  ==========  ===========  =================================================
+
+The detailed route converged in 2 h 14 min (run r09: 3 h 29 min, with 9
+violations on the double-width trunk rule left for 55 passes). Its one
+violation is an M2 wire of net ``_021314_`` 13 nm from the keep-out's
+obstruction at (124.84, 14.26); run r09's M2 spacing violation lay on the
+same edge. The picture of the routed layout is ``r11-route.png``.
 
 Timing is at SS with 5% derates, setup uncertainty 28.3 ps and hold
 uncertainty 8 ps, in ``func``; hold is the worse of SS and FF.
