@@ -80,8 +80,49 @@ their width, and double width halved their resistance. The earliest sink,
 ``u_eq_column.u_reorder.word_count[1]`` at 381.2 ps, sets the skew; the
 regional sink means lie between 469.6 and 492.8 ps.
 
-3. Setup
-========
+3. Sign-off
+===========
+
+After the detailed route the clone ran ``make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`` with the pending list of commit 7826a79 pulled in
+(no stage script changed). The sign-off command took 1,876 s and ended
+``SIGNOFF FAIL``: 22 checks passed, among them gatesim, rtl, equiv, lvs,
+power, grid, placement, structure, crossings, macros, parasitics, corners,
+sdc, constrained and exceptions. DRC and IR passed every item of their own
+and failed only on their pending rows, which were removed; with them gone
+every miss is on the pending list. It wrote its figures to
+``runs/signoff.csv``: 169.17 mW, 22,119 um2 of cells, 596,792 um of wire.
+
+==========  ==================================================================
+Check       Result
+==========  ==================================================================
+ir          static drop 1.89% on VDD and 1.97% on VSS (run r09: 4.26%)
+drc         no judged marker in the deck's 96 of 476 windows (run r09: 195)
+slack       func setup -26.9 ps at SS on 6 endpoints (TNS -59.6 ps); func hold
+            met at SS, TT and FF; shift hold -199.5 ps at SS on 114 endpoints,
+            the rx_clk to core_clk crossings into scan flops' D inputs
+electrical  1 pin over the 320 ps slew limit at SS, ``scan_out_buffer_14/Y``
+            at 333.0 ps (run r09: 7 at SS up to 530.1 ps, 17 at FF)
+clocks      86 clock pins over 60 ps at TT, worst 83.8 ps (run r09: 93, 110.2
+            ps); port register skew 61.4 ps against 47.05 ps on 1 of 220
+routing     1 M2 spacing violation at the keep-out's west edge
+==========  ==================================================================
+
+The worst setup path (``r11-setup-func-SS.txt``) runs from
+``u_out_buffer.u_rotator.factor[0][14]`` to ``low_product[0][16]``: its
+launch flop is clocked at 497.6 ps and its capture flop at 358.6 ps, on two
+local-gate branches of the back region, so 139 ps of skew against the path
+make the miss. The worst shift hold (``r11-hold-shift-SS.txt``) is the Gray
+write pointer into its synchronizer, a D input that captures nothing in
+``shift``.
+
+The project's checks in the same make passed where they had passed before:
+four-state simulation, floorplan check, hand-off views, and the scan shift
+simulation through all 16 chains on the final database (20,761 flops, 1,362
+cycles).
+
+4. Setup at global route
+========================
 
 Setup at global route is 56 ps worse than run r09's at the same point
 (-20.8 ps after that stage's repair, -59.9 ps in its report). The worst
@@ -91,7 +132,7 @@ latest local gate's branch, and its capture flop on an early local gate's
 branch. The trees below the regional gates, not the logic, set it (record of
 run r10, section 3).
 
-4. First pass, not kept
+5. First pass, not kept
 =======================
 
 Before commit f45f04e the run's timing stage started at -126.2 ps and ended
@@ -101,7 +142,7 @@ cells, some into the rx FIFO's read multiplexer, which ``core_clk`` paths
 share, and setup at global route started at -265.4 ps on
 ``u_rx_fifo.read_data[9]``; that stage's repair brought it to -68.1 ps.
 
-5. Sign-off checks on the timing-stage netlist
+6. Sign-off checks on the timing-stage netlist
 ==============================================
 
 ``signoff run --only rtl,gatesim`` on the synthesized netlist and the timing
