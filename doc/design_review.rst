@@ -129,7 +129,7 @@ The status gives the run or test that now covers each finding.
        and after routing
      - trees padded to one median latency (455.9 to 473.2 ps); skew over
        all ``core_clk`` sinks 112.2 ps at SS and 84.7 ps at FF after
-       routing (run r09), 142.9 ps at SS and 93.7 ps at FF after the tree
+       routing (run r09), 138.6 ps at SS and 90.7 ps at FF after routing
        (run r11): open, listed in the pending list
    * - DR-9
      - The plan's outline of 215 x 126 um gives 57.7% utilization by its own
@@ -241,6 +241,6 @@ below with its handling.
        M7 (IQC clocking, section 3.1). The router is not bound to M5 to M7
        for them.
      - trunk arrival 149.0 to 150.7 ps at SS after the tree with double
-       width (run r08), 158.8 to 174.3 ps after routing (run r09); 161.1 to
-       163.9 ps after the tree at the default width (run r11): open, listed
-       in the pending list
+       width (run r08), 158.8 to 174.3 ps after routing (run r09); 154.9 to
+       164.2 ps after routing at the default width, spread 9.3 ps (run r11):
+       open, listed in the pending list

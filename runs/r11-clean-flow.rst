@@ -116,6 +116,24 @@ make the miss. The worst shift hold (``r11-hold-shift-SS.txt``) is the Gray
 write pointer into its synchronizer, a D input that captures nothing in
 ``shift``.
 
+The project's clock report after routing, on the extracted SPEF:
+
+======================================  ==============  ==============  =========
+Figure                                  SS              FF              Limit
+======================================  ==============  ==============  =========
+core_clk arrival at the regional gates  154.9-164.2 ps  103.9-113.7 ps  150 ps
+spread at the gates                     9.3 ps          9.8 ps          15 ps
+core_clk insertion                      526.8 ps        340.7 ps        350 ps
+core_clk skew                           138.6 ps        90.7 ps         80 ps
+cfg_clk insertion                       450.3 ps        268.9 ps        350 ps
+rx_clk insertion                        223.7 ps        128.1 ps        350 ps
+======================================  ==============  ==============  =========
+
+The spread at the gates now meets its limit (run r09: 15.5 ps), and the FF
+insertion too; arrival, SS insertion and skew stay missed. The SLVT share is
+7.86% of logic cells and 98.30% of ``core_clk`` flops sit behind a regional
+gate.
+
 The project's checks in the same make passed where they had passed before:
 four-state simulation, floorplan check, hand-off views, and the scan shift
 simulation through all 16 chains on the final database (20,761 flops, 1,362
