@@ -258,14 +258,18 @@ its straps clear of the keep-out's obstructions.
 
 Signal routing is limited to M1 to M7, and M7 is the specification's top
 signal layer. The flow's settings give the router M2 to M7, and M1 carries
-only the cells' own wires and the rails. M8 and M9 carry power only. No run
-has been routed yet.
+only the cells' own wires and the rails. M8 and M9 carry power only. Run
+r11 routed on M2 to M7 with one M2 spacing violation, at the keep-out's west
+edge (record of run r11).
 
 Static IR drop must stay within 3% of the supply on each rail, that is
 21 mV at the 0.7 V typical corner of the power analysis. The analysis takes
 the power of the signed-off workload and adds 3 mW for each
 ``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``, 10 x 3 + 2 x 5
-= 40 mW of macro power in all. The drop has not been analysed yet.
+= 40 mW of macro power in all. The sign-off command's static analysis of run
+r11 gave 1.89% on VDD and 1.97% on VSS with this grid; run r09's grid, with
+one 1.6 um M8 strap a net every 21.6 um, gave 4.26% (records of runs r09 and
+r11).
 
 7. Timing budgets
 =================

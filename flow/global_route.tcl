@@ -23,7 +23,8 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 # Run r09's extracted hold at FF came out up to 27 ps below this stage's
 # estimate (11 endpoints, worst -17.1 ps after a 10 ps margin). A 25 ps margin
 # took in 15,948 endpoints on run r11 and had not finished after 35 minutes,
-# so the margin stays at 10 ps and the rest is left to an ECO round.
+# so the margin stays at 10 ps; run r11 then met functional hold at every
+# corner after routing.
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

@@ -3,17 +3,12 @@
 # ==============================================================================
 #
 # In shift mode scan_clk drives the core, rx and cfg trees from their muxes,
-# and the rx and cfg trees are about 300 ps shorter than core_clk's. The
-# paths between them, asynchronous crossings in the functional mode, are then
-# timed within one clock, and run r09 failed hold on 52 of them by up to
-# 175.7 ps at SS. On run r09's timing database this stage found 828 endpoints
-# failing hold in shift (worst -135.5 ps at SS on placement parasitics) and
-# left none, with 1,370 delay buffers (+0.5% area). With the scan flops' D
-# inputs left out (below), run r11's timing database had 539 failing
-# endpoints (worst -43.5 ps at SS), repaired with 551 buffers, and functional
-# setup after the stage read -58.9 ps instead of -208.2 ps. OpenSTA keeps one set of constraints a session, so this
-# stage reads the shift SDC in a session of its own; global route reads the
-# functional SDC again and reports both setup and hold in that mode.
+# and the rx and cfg trees are about 300 ps shorter than core_clk's, so paths
+# between them are timed within one clock. OpenSTA keeps one set of
+# constraints a session, so this stage reads the shift SDC in a session of its
+# own; global route reads the functional SDC again. On run r11's timing
+# database it repaired 539 failing endpoints (worst -43.5 ps at SS on
+# placement parasitics) with 551 buffers.
 
 source flow/common.tcl
 open_stage timing
@@ -25,16 +20,18 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
 # With scan_en held at 1, OpenSTA passes no clock edge through a clock gate,
 # so the registers behind one would read as unclocked. scan_en is left free
-# here, which times both the scan and the functional inputs of every register
-# under scan_clk: more paths than the mode captures, none fewer.
+# here, so that every register is clocked by scan_clk.
 unset_case_analysis [get_ports scan_en]
 
 # A scan flop takes SI while scan_en is high, so its D input captures nothing
 # in this mode. Delay on a D path here lands on functional paths: on run
 # r11 it put HB4xp67 cells into the rx FIFO's read multiplexer, shared by
 # core_clk paths, and the functional setup at global route started at
-# -265.4 ps. Only the other inputs are repaired: SI, the D inputs of flops
-# outside the chains, the latches and the memories.
+# -265.4 ps (-208.2 ps after this stage on placement parasitics, against
+# -58.9 ps with the scan inputs alone). Only the other inputs are repaired: SI, the D
+# inputs of flops outside the chains, the latches and the memories. The
+# exception lives in this session alone; the sign-off shift SDC keeps those
+# checks, and they stay a listed miss.
 set scan_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 puts "shift_hold: [llength $scan_d_pins] scan flop D inputs left out of the repair"
 set_false_path -hold -to $scan_d_pins
