@@ -18,7 +18,16 @@ global_route -congestion_iterations 50 -verbose \
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# Both modes hold test_mode and scan_en by case analysis, so repair passes
+# over their nets unless it is lifted, as in the timing stage. Run r13 had
+# the test-enable pins of 25 local-gate clones on scan_en's tree and the 13
+# enable pins of one clock-gate enable net over the 320 ps slew limit after
+# routing (worst 354.4 ps at SS, 366.5 ps at FF), which placement parasitics
+# had met and this stage, under case analysis, had not seen. The margin
+# covers the step from global-route to extracted wires.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # Run r09's extracted hold at FF came out up to 27 ps below this stage's
 # estimate (11 endpoints, worst -17.1 ps after a 10 ps margin). A 25 ps margin

@@ -157,14 +157,27 @@ proc extend_chain {domain count} {
   $scan_leg($domain) connect $net
 }
 
+# Routed offset of each domain's median against its placement estimate,
+# less core_clk's. After run r13's detailed route the rx_clk median in shift
+# came 19.8 ps and the cfg_clk median 12.3 ps earlier against core_clk's
+# than this stage's placement estimate had them (SS; 19.2 and 12.7 ps at
+# FF), which cost shift hold on the crossings into core_clk 22 to 28 ps at
+# FF and left 10 endpoints failing. Each domain is balanced at its estimate
+# plus its offset, so that the routed medians meet.
+set route_offset [dict create core_clk 0.0 rx_clk -19.8 cfg_clk -12.3]
+
+proc expected {medians domain} {
+  return [expr {[lindex [dict get $medians $domain] 0] + [dict get $::route_offset $domain]}]
+}
+
 set existing [instance_names]
 set before   [measure]
 set medians  $before
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap domain $domains {lindex [dict get $medians $domain] 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap domain $domains {expected $medians $domain}]]
   set added {}
   foreach domain $domains {
-    set gap [expr {$latest - [lindex [dict get $medians $domain] 0]}]
+    set gap [expr {$latest - [expected $medians $domain]}]
     if {$gap > $tolerance} {
       set count [expr {max(1, round($gap / $cell_delay))}]
       extend_chain $domain $count
@@ -189,10 +202,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set cell_delay [expr {max(5.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
 }
 
-set latest [tcl::mathfunc::max {*}[lmap domain $domains {lindex [dict get $medians $domain] 0}]]
+set latest [tcl::mathfunc::max {*}[lmap domain $domains {expected $medians $domain}]]
 set misses {}
 foreach domain $domains {
-  if {$latest - [lindex [dict get $medians $domain] 0] > $tolerance} {
+  if {$latest - [expected $medians $domain] > $tolerance} {
     lappend misses $domain
   }
 }
@@ -206,12 +219,13 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 set channel [open $report_dir/shift_balance.txt w]
-puts $channel [format "%-9s %7s %11s %11s %7s %11s %11s" domain sinks "SS before" "FF before" cells "SS after" "FF after"]
+puts $channel [format "%-9s %7s %11s %11s %7s %11s %11s %8s" domain sinks "SS before" "FF before" cells "SS after" \
+  "FF after" offset]
 foreach domain $domains {
   lassign [dict get $before  $domain] slow_before fast_before
   lassign [dict get $medians $domain] slow_after  fast_after
-  puts $channel [format "%-9s %7d %11.1f %11.1f %7d %11.1f %11.1f" $domain [llength $sinks($domain)] \
-    $slow_before $fast_before [llength $chain($domain)] $slow_after $fast_after]
+  puts $channel [format "%-9s %7d %11.1f %11.1f %7d %11.1f %11.1f %8.1f" $domain [llength $sinks($domain)] \
+    $slow_before $fast_before [llength $chain($domain)] $slow_after $fast_after [dict get $route_offset $domain]]
 }
 close $channel
 puts [exec cat $report_dir/shift_balance.txt]

@@ -117,6 +117,45 @@ set existing [instance_names]
 repair_timing -hold -hold_margin 15
 legalize_new $existing
 guard $guarded 0
+
+# ------------------------------------------------------------------------------
+# Chain heads on a scan input's own buffer
+# ------------------------------------------------------------------------------
+
+# A chain head whose scan input hangs on the scan_in port buffer's net has
+# the whole wire from the pin to the flop in its hold path, and the
+# placement estimate of such a wire was far too slow: on run r13 the head of
+# chain 7 (u_eq_column.u_reorder.fetch2_bank) had 36.3 ps here and -22.7 ps
+# after detailed route, its wire falling from 57.6 to 21.2 ps, and another
+# head lost 37.6 ps. These heads therefore get delay cells on their scan
+# input up to head_margin. The shift paths have some 2 ns of setup slack.
+set head_margin 75.0
+set head_cells  {HB4xp67_ASAP7_75t_L}
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match scan_in_buffer_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend heads [get_pins "[[$iterm getInst] getName]/SI"]
+    }
+  }
+}
+set existing [instance_names]
+set head_delays 0
+foreach pin $heads {
+  set count 0
+  while {[get_property $pin slack_min] < $head_margin && $count < 4} {
+    set name shift_head_[incr head_delays]
+    insert_buffer -buffer_cell $head_cells -load_pins $pin -buffer_name $name -net_name $name
+    incr count
+  }
+  puts [format "shift_hold: chain head %s, %d delay cells, hold slack %.1f ps" [get_full_name $pin] $count \
+          [get_property $pin slack_min]]
+}
+puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $head_delays delay cells"
+legalize_new $existing
 check_placement -verbose
 
 estimate_parasitics -placement

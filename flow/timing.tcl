@@ -151,6 +151,107 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+
+# ------------------------------------------------------------------------------
+# Useful skew at the capture leaves
+# ------------------------------------------------------------------------------
+
+# Run r13's last setup misses (-25.5 ps at SS) are the derotator's landing
+# registers: 28 SLVT cells take 900 ps of the 941 ps period, and no LVT cell
+# was left on the path. Those registers sit under ungated leaf buffers of
+# their own, the paths they launch had 598 ps or more of setup slack, and the
+# paths into them 37 ps or more of hold slack (run r13, routed). So after
+# setup repair, the leaf of each endpoint that still fails gets buffers of
+# the leaf's own kind between its driver and its sinks, one a round, until
+# the worst slack of the endpoints it captures reaches skew_target or
+# skew_max buffers stand, provided that every sink is a scan flop whose
+# launched paths have at least skew_out of setup slack. Hold repair below
+# then sees the later capture clock.
+set skew_cell   BUFx4_ASAP7_75t_L
+set skew_target 20.0               ;# ps of setup slack sought at SS
+set skew_out    150.0              ;# ps of setup slack every sink must launch with
+set skew_max    3                  ;# buffers per leaf
+
+# Leaves of the failing endpoints that may be delayed, as a dict of the
+# leaf's net name to its sink clock pins and failing endpoints
+proc skew_candidates {} {
+  global skew_out
+  set leaves [dict create]
+  # The endpoints are taken by name first: a later search frees the path
+  # ends of an earlier one, and reading one then stopped OpenROAD.
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                                  -endpoint_path_count 1] {
+    get_full_name [$path_end pin]
+  }]
+  foreach endpoint $endpoints {
+    set inst [get_cells -of_objects [get_pins $endpoint]]
+    if {![string match SDFH* [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "name == CLK"]]]
+    if {[dict exists $leaves $name]} {
+      set entry [dict get $leaves $name]
+      dict lappend entry endpoints $endpoint
+      dict set leaves $name $entry
+      continue
+    }
+    set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set usable 1
+    foreach sink $sinks {
+      set register [get_cells -of_objects $sink]
+      if {![string match SDFH* [get_property $register ref_name]] || [get_property $sink name] ne "CLK"} {
+        set usable 0
+        break
+      }
+      set launched [find_timing_paths -from $sink -path_delay max -group_path_count 1]
+      if {[llength $launched] && [sta::time_sta_ui [$launched slack]] < $skew_out} {
+        set usable 0
+        break
+      }
+    }
+    if {$usable} {
+      dict set leaves $name [dict create sinks $sinks endpoints [list $endpoint]]
+    } else {
+      puts "useful skew: $endpoint left, its leaf $name has a sink that may not move"
+    }
+  }
+  return $leaves
+}
+
+proc worst_capture {endpoints} {
+  return [tcl::mathfunc::min {*}[lmap endpoint $endpoints {get_property [get_pins $endpoint] slack_max}]]
+}
+
+set chains [skew_candidates]
+set skew_index 0
+for {set round 1} {$round <= $skew_max && [dict size $chains]} {incr round} {
+  set next [dict create]
+  dict for {name chain} $chains {
+    set sinks [dict get $chain sinks]
+    set buffer useful_skew_[incr skew_index]
+    insert_buffer -buffer_cell $skew_cell -load_pins $sinks -buffer_name $buffer -net_name $buffer
+    # The tool may number the names it is given, so the new net is read from
+    # a sink.
+    set net [get_nets -of_objects [lindex $sinks 0]]
+    set net [$block findNet [get_full_name $net]]
+    $net setSigType CLOCK
+    set driver [[$net getFirstOutput] getInst]
+    puts "useful skew: round $round, [$driver getName] ([[$driver getMaster] getName]) on [llength $sinks] sinks of $name"
+    dict set next [$net getName] $chain
+  }
+  estimate_parasitics -placement
+  set chains [dict create]
+  dict for {name chain} $next {
+    set worst [worst_capture [dict get $chain endpoints]]
+    puts [format "useful skew: round %d, %s worst capture slack %.1f ps" $round $name $worst]
+    if {$worst < $skew_target} {
+      dict set chains $name $chain
+    }
+  }
+}
+puts "useful skew: $skew_index buffers"
+report_wns -digits 1
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 15
 
 detailed_placement
