@@ -294,6 +294,37 @@ coefficient load is in progress, while the capture flop sees ``coef_valid``,
 and while a register copy is pending. ``coef_ready`` is low whenever the coef
 gate is closed and falls one cycle before it closes.
 
+3.8 Useful skew at the capture leaves
+-------------------------------------
+
+After the level trees and the common pad, the last setup misses of run r13
+(-25.5 ps at SS after routing) were five landing registers of the
+derotator. Their paths from ``u_derotator.frequency`` run through 28 SLVT
+cells, 900 ps of the 941 ps period, and the ECO round found no LVT cell left
+on them. These registers hang on four ungated leaf buffers of their own; the
+paths that they launch had 598 ps or more of setup slack, and the paths into
+them 37 ps or more of hold slack at SS (run r13, routed).
+
+The timing stage therefore delays such capture leaves, after its setup
+repair and before its hold repair (``flow/timing.tcl``). For each endpoint
+that still fails at SS on placement parasitics, the leaf net of its register
+is a candidate if every sink on it is a scan flop's clock pin and each of
+those flops launches with at least 150 ps of setup slack. Each candidate
+gets a ``BUFx4`` LVT stage, the leaf buffers' own kind, between the leaf and
+its sinks, one a round, until the worst slack of the endpoints that it
+captures reaches 20 ps or three stages stand. The setup repair runs again
+after it, and the hold repair then sees the later capture clock.
+
+This is a deliberate exception to the equal stage count of section 3.4: the
+registers on these leaves see one or two more stages than the rest of their
+tree, and arrive later by that much. A slower leaf cell from the sizes of
+section 3.4 would keep the count, at a coarser step; the stages were taken
+because their delay is small and even (about 23 ps each at SS). In the trial
+on run r13's timing database, four leaves of 2 to 6 landing registers each
+took two stages (8 buffers), and the setup WNS at SS went from -27.6 ps to
+0.0 ps on placement parasitics, with -15.8 ps of hold left to the hold
+repair.
+
 4. rx_clk and cfg_clk
 =====================
 
@@ -481,6 +512,20 @@ Domain         Registers  SS before    FF before    Cells  SS after    FF after
 ``cfg_clk``    320        563.2 ps     303.2 ps     0      569.6 ps    305.1 ps
 =============  =========  ===========  ===========  =====  ==========  ==========
 
+After detailed routing the domains no longer match as well as their
+placement estimates did. In run r13, against this stage's estimate, the
+``rx_clk`` median came 19.8 ps and the ``cfg_clk`` median 12.3 ps earlier
+than ``core_clk``'s at SS (19.2 and 12.7 ps at FF), largely in the chains
+of short nets, whose estimated wires were slower than the routed ones. The
+crossings from ``rx_clk`` and ``cfg_clk`` registers into ``core_clk``
+registers lost 22 to 28 ps of hold at FF with them, and 10 of their
+endpoints failed after routing. The stage therefore balances each domain's
+estimate plus that offset (0, -19.8 and -12.3 ps for ``core_clk``,
+``rx_clk`` and ``cfg_clk``), so that the routed medians meet. On run r13's
+timing database this took one cell off the ``core_clk`` chain (8 cells),
+and left ``rx_clk`` 16.2 ps and ``cfg_clk`` 9.1 ps after ``core_clk`` on
+placement parasitics.
+
 With the domains matched, the lockup latches of section 6.1 keep their
 half-period cover as margin. In the trial on run r11's databases, with the
 builder's trees, the latch paths had at least 18.3 ps of hold slack into the
@@ -508,6 +553,18 @@ nets untouched, in two passes:
 2. Every input, D inputs included, with every guarded net left untouched.
    A D input that can only be repaired on a guarded net stays failing, and
    the stage's report counts it.
+
+A chain head whose scan input hangs on its ``scan_in`` port buffer's net
+has the whole wire from the pin to the flop in its hold path, and the
+placement estimate of such a wire was far slower than the routed one: the
+head of chain 7 (``u_eq_column.u_reorder.fetch2_bank``) had 36.3 ps of hold
+slack at SS on placement parasitics and -22.7 ps after routing in run r13,
+its wire falling from 57.6 to 21.2 ps, and another head lost 37.6 ps.
+After both passes, each such head gets ``HB4xp67`` delay cells on its scan
+input until its hold slack reaches 75 ps; the shift paths have about 2 ns
+of setup slack. In the trial on run r13's timing database, 6 of the 16
+heads took 8 cells, and shift hold ended at +22.3 ps at SS and +15.0 ps at
+FF.
 
 The functional slack at SS is then read again, and the stage fails if the
 WNS falls by more than 2 ps or the TNS by more than 20 ps. The result on run

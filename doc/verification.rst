@@ -373,8 +373,19 @@ change.
   1,935 (record of run r12).
 - ``scan_en`` is held constant in both modes, so no mode times it, and the
   gate clones added 1,144 test-enable pins to it; its slew is repaired by the
-  timing stage and judged only by the sign-off electrical check (IQC design
-  review, CR-10).
+  timing stage and again by the global route stage, each with the case
+  analysis lifted, and judged only by the sign-off electrical check (IQC
+  design review, CR-10).
+- The shift balance's routed offsets (IQC clocking, section 6.2) are
+  constants measured on run r13's trees. A change of the trees or of the
+  chain cell needs them measured again; nothing in the flow checks them.
+- The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
+  covers the largest loss seen from placement to routing (59.0 ps, run r13)
+  and is not derived from the wire itself.
+- The useful-skew stages of IQC clocking, section 3.8, are chosen on
+  placement parasitics at SS only; the sinks' launched paths keep at least
+  150 ps of setup slack, and the later capture clock's hold cost is left to
+  the hold repairs.
 - In CI the mutants check runs beside synthesis and the other RTL checks. A
   mutant whose proof is still open after about a minute stays a survivor, so
   a heavily loaded machine can leave survivors that a run alone would prove.
