@@ -92,14 +92,14 @@ $(BUILD_DIR)/timing.odb: $(BUILD_DIR)/cts.odb flow/timing.tcl $(FUNC_SDC) $(COMM
 	$(RUN) $(OPENROAD) flow/timing.tcl > $(LOG_DIR)/timing.log
 
 shift_balance: $(BUILD_DIR)/shift_balance.odb
-$(BUILD_DIR)/shift_balance.odb: $(BUILD_DIR)/timing.odb flow/shift_balance.tcl $(SHIFT_SDC) $(COMMON)
+$(BUILD_DIR)/shift_balance.odb: $(BUILD_DIR)/timing.odb flow/shift_balance.tcl flow/clock_domains.tcl $(SHIFT_SDC) $(COMMON)
 	$(RUN) $(OPENROAD) flow/shift_balance.tcl > $(LOG_DIR)/shift_balance.log
 
 # The shift repair sees no functional constraint. The functional slack is
 # read before it, to guard the nets that func needs, and after it, where a
 # drop fails the stage.
 shift_hold: $(BUILD_DIR)/shift_hold.odb
-$(BUILD_DIR)/shift_hold.odb: $(BUILD_DIR)/shift_balance.odb flow/shift_guard.tcl flow/shift_hold.tcl \
+$(BUILD_DIR)/shift_hold.odb: $(BUILD_DIR)/shift_balance.odb flow/shift_guard.tcl flow/shift_hold.tcl flow/clock_domains.tcl \
                              $(FUNC_SDC) $(SHIFT_SDC) $(COMMON)
 	STAGE=shift_balance $(RUN) $(OPENROAD) flow/shift_guard.tcl > $(LOG_DIR)/shift_guard.log
 	$(RUN) $(OPENROAD) flow/shift_hold.tcl > $(LOG_DIR)/shift_hold.log

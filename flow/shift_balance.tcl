@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/clock_domains.tcl
 open_stage timing
 read_corners
 set ::clock_tree_built 1
@@ -69,34 +70,8 @@ foreach domain $domains {
 }
 
 # ------------------------------------------------------------------------------
-# Register clock pins of each domain
+# Register clock pins of each domain (domain_sinks in clock_domains.tcl)
 # ------------------------------------------------------------------------------
-
-proc domain_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set current [lindex $queue 0]
-    set queue   [lrange $queue 1 end]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(SDFH|DFF|DLL)} $master]} {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
 
 foreach domain $domains {
   set sinks($domain) [domain_sinks $root_net($domain)]

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/clock_domains.tcl
 open_stage shift_balance
 read_corners
 set ::clock_tree_built 1
@@ -155,6 +156,66 @@ foreach pin $heads {
           [get_property $pin slack_min]]
 }
 puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $head_delays delay cells"
+legalize_new $existing
+
+# ------------------------------------------------------------------------------
+# Crossings into core_clk
+# ------------------------------------------------------------------------------
+
+# The shift balance matches the domains' SS medians at their routed offsets,
+# but at FF the core_clk tree still lost more to routing than the estimate
+# showed: in run r14 the rx_clk to core_clk crossings into u_rx_fifo.read_data
+# lost 22 to 24 ps of FF hold from this stage to detailed route (capture
+# 16.4 ps later through the trunk and the front tree, launch 12.6 ps earlier
+# at the rx chain's first cell), and 55 endpoints needed the ECO round's delay
+# cells. So each core_clk register input whose worst FF hold path starts at an
+# rx_clk or cfg_clk register gets HB1xp67 delay cells on its input up to
+# cross_margin, unless its net is guarded for func.
+set cross_margin 40.0
+set cross_cell   HB1xp67_ASAP7_75t_L
+set domain_of [dict create]
+foreach clock {core_clk rx_clk cfg_clk} {
+  foreach pin [domain_sinks [clock_root_net $clock]] {
+    set name [get_full_name $pin]
+    dict set domain_of [string range $name 0 [expr {[string last / $name] - 1}]] $clock
+  }
+}
+# Names first: a later search frees the path ends of an earlier one.
+set ends [lmap path_end [find_timing_paths -path_delay min -corner FF -slack_max $cross_margin \
+                           -group_path_count 1000000 -endpoint_path_count 1] {
+  list [get_full_name [$path_end pin]] [get_full_name [get_property $path_end startpoint]]
+}]
+set guarded_set [dict create]
+foreach name $guarded {
+  dict set guarded_set $name {}
+}
+set existing [instance_names]
+set cross_delays 0
+set cross_guarded 0
+set cross_ends 0
+foreach item $ends {
+  lassign $item end start
+  set end_inst   [string range $end 0 [expr {[string last / $end] - 1}]]
+  set start_inst [string range $start 0 [expr {[string last / $start] - 1}]]
+  if {![dict exists $domain_of $end_inst] || ![dict exists $domain_of $start_inst]
+      || [dict get $domain_of $end_inst] ne "core_clk" || [dict get $domain_of $start_inst] eq "core_clk"} {
+    continue
+  }
+  incr cross_ends
+  set pin [get_pins $end]
+  if {[dict exists $guarded_set [get_full_name [get_nets -of_objects $pin]]]} {
+    incr cross_guarded
+    continue
+  }
+  set count 0
+  while {[get_property $pin slack_min] < $cross_margin && $count < 4} {
+    set name shift_cross_[incr cross_delays]
+    insert_buffer -buffer_cell $cross_cell -load_pins $pin -buffer_name $name -net_name $name
+    incr count
+  }
+}
+puts "shift_hold: $cross_ends crossing endpoints into core_clk under $cross_margin ps at FF,\
+  $cross_delays delay cells, $cross_guarded left on guarded nets"
 legalize_new $existing
 check_placement -verbose
 
