@@ -241,6 +241,9 @@ Skew over all ``core_clk`` sinks      80 ps      80 ps                98.5 ps   
 
 After routing the insertion misses its limit by 12.0 ps at SS (263.4 ps at
 FF), at a flop of the front region, whose gate is also reached latest.
+In run r14 the useful skew of section 3.8 makes the delayed landing
+registers the latest sinks, at 424.5 ps at SS, and the skew 109.9 ps at SS
+and 80.7 ps at FF. The trees themselves are those of run r13.
 
 Before the pad the skew is set by the ungated tree, which the pad brings to
 the back tree's median. What remains is the spread within the back tree.
@@ -324,6 +327,16 @@ on run r13's timing database, four leaves of 2 to 6 landing registers each
 took two stages (8 buffers), and the setup WNS at SS went from -27.6 ps to
 0.0 ps on placement parasitics, with -15.8 ps of hold left to the hold
 repair.
+
+In run r14 the stage gave the same four leaves 9 stages (three on the leaf
+of ``landing_step[30]`` and ``[31]``), and func setup ended at +0.4 ps at SS
+after routing, on another path. The delayed registers then reach their
+pins at up to 424.5 ps at SS, against the specification's 350 ps insertion
+limit, and set the ``core_clk`` skew (109.9 ps at SS, 80.7 ps at FF,
+against 80 ps). In run r13 ``landing_step[30]`` reached its pin at 346.6 ps
+at SS, so any delay beyond 3.4 ps breaks the insertion limit: the useful
+skew trades the insertion, skew and ``cfg_clk`` match targets for setup on
+these paths, and the pending list carries both.
 
 4. rx_clk and cfg_clk
 =====================

@@ -288,7 +288,9 @@ named.
      - clock report after the tree and after routing, SS and FF
      - trial on run r12's placement: 351.8 ps after the tree (372.3 before
        the fix); 347.2 ps after the tree and 362.0 ps after routing at SS
-       (run r13): open, listed in the pending list
+       (run r13); 424.5 ps after routing at the useful-skew registers of
+       IQC clocking, section 3.8 (run r14): open, listed in the pending
+       list
    * - CR-2
      - The skew meets 80 ps by 4.8 ps after the pad (75.2 ps at SS, 64.5 ps
        at FF). In every gated tree the earliest sinks are clones of one or
@@ -297,7 +299,9 @@ named.
      - A cluster of fewer than four flops joins its gate's nearest cluster.
      - clock report skew, SS and FF
      - 137 leaf gates of fewer than four flops removed; skew 47.9 ps at SS
-       and 55.8 ps at FF after routing (run r13): holds
+       and 55.8 ps at FF after routing (run r13): holds for the balanced
+       trees; run r14's useful skew at 19 derotator registers gives 109.9
+       ps at SS and 80.7 ps at FF, listed in the pending list
    * - CR-3
      - The common-latency pad used LVT cells at an assumed 18 ps a cell,
        rounded down: each cell gave 16.8 to 17.2 ps, the trees ended 6 to
@@ -309,7 +313,8 @@ named.
        measured in the round before, towards the first latest median.
      - clock report, ``cfg_clk`` match at SS and FF
      - 25.6 ps at SS and 44.6 ps at FF after routing (run r13): open at
-       FF, listed in the pending list
+       FF; 87.3 ps at SS and 69.9 ps at FF against the useful-skew
+       registers (run r14); listed in the pending list
    * - CR-4
      - Stage counts from the pin: 9 cells to every gated sink and every
        memory, 8 to the ungated tap's sinks (its tap buffer takes the place
@@ -339,7 +344,8 @@ named.
      - timing stage (slew and capacitance repair), sign-off electrical
        check
      - 13 ``ENA`` pins of one enable net at 324.8 ps after routing, against
-       320 ps (run r13): open, listed in the pending list
+       320 ps (run r13); with the global route stage's repair of these nets
+       no pin over 320 ps, worst 288.6 ps at FF (run r14): holds
    * - CR-7
      - Regional enables: setup 458.5 to 601.2 ps and hold 230.1 to 357.6 ps
        at SS (130.7 to 201.5 ps at FF). The enable flops see each edge 168
@@ -371,11 +377,13 @@ named.
        over 320 ps of slew with ``scan_en`` free before repair, and
        ``scan_en`` is held constant in both modes, so it is timed nowhere.
      - medium
-     - The timing stage's design repair runs with ``scan_en`` free.
+     - The timing stage's design repair runs with ``scan_en`` free, and
+       the global route stage's too (commit 8c17f81).
      - sign-off electrical check
      - 25 test-enable pins over 320 ps after routing, worst 354.4 ps (run
-       r13): open, listed in the pending list; ``scan_en`` timing is a
-       listed weakness
+       r13); the global route stage repairs the nets again with the case
+       analysis lifted and no pin is over 320 ps (run r14): holds;
+       ``scan_en`` timing is a listed weakness
    * - CR-11
      - Section 6.2's shift balance figures came from the builder's trees.
      - low

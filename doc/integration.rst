@@ -24,7 +24,11 @@ registers and transfer rules are defined in the IQC interface specification.
 
 The block is not signed off. The figures below come from run r13, the
 release run, unless another run is named. Section 11 lists every known miss
-with its figure.
+with its figure. Run r14, a later run of the same netlist with useful skew
+at 19 derotator registers on four leaves (IQC clocking, section 3.8), met
+setup, hold and slew but moved the ``core_clk`` latency of those registers
+to 424.5 ps at SS; its views are not the hand-off, and section 11 gives its figures
+beside run r13's.
 
 2. Placement and pins
 =====================
@@ -387,17 +391,27 @@ SoC is listed below with its figure and the run that gave it.
 Item                            Figure                                            Run
 ==============================  ================================================  ======
 Setup in ``func``               -25.5 ps at SS on 5 endpoints of the              r13
-                                derotator's ``landing_step``, TNS -72.7 ps
-``core_clk`` insertion          362.0 ps at SS against 350 ps                     r13
+                                derotator's ``landing_step``, TNS -72.7 ps;
+                                met at +0.4 ps with useful skew at those
+                                registers                                         r14
+``core_clk`` insertion          362.0 ps at SS against 350 ps;                    r13
+                                424.5 ps at SS at the useful-skew landing         r14
+                                registers
+``core_clk`` skew               47.9 ps at SS, 55.8 ps at FF (met);               r13
+                                109.9 ps at SS and 80.7 ps at FF against 80 ps,   r14
+                                set by the useful-skew registers
 ``cfg_clk`` match               44.6 ps under ``core_clk`` at FF against the      r13
-                                clocking plan's 40 ps; the window of section 4
-                                still holds
+                                clocking plan's 40 ps; 87.3 ps at SS and          r14
+                                69.9 ps at FF under the useful-skew registers;
+                                the window of section 4 still holds
 Slew                            39 pins over 320 ps at SS, worst 354.4 ps, on     r13
                                 the ``scan_en`` tree to the local gates'
-                                test enables and one enable net
+                                test enables and one enable net; none over,
+                                worst 288.6 ps at FF                              r14
 Routing and DRC                 27 corner-spacing markers in the routing check    r13
                                 and 6 M3.S.6 markers in the sampled DRC
-                                windows, left by the ECO round's rerouting
+                                windows; 33 markers and 5 M2.S.6 and 11 M3.S.6    r14
+                                markers; all left by the ECO round's rerouting
 Derate in the Liberty views     none, see section 9                               r11
 Capture mode                    not timed, not simulated
 ``scan_en``                     timed in no mode (held constant in both)
