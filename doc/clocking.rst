@@ -579,6 +579,18 @@ of setup slack. In the trial on run r13's timing database, 6 of the 16
 heads took 8 cells, and shift hold ended at +22.3 ps at SS and +15.0 ps at
 FF.
 
+The balance matches SS medians, and at FF the ``core_clk`` trunk and
+front tree gained more from routing than their estimate showed. In run r14
+the crossings from ``rx_clk`` registers into ``u_rx_fifo.read_data`` lost
+about 24 ps of FF hold from this stage to detailed route (capture 16.4 ps
+later, launch 12.6 ps earlier), and 55 endpoints needed the ECO round's
+delay cells. So, last, every ``core_clk`` register input whose worst FF hold
+path starts at an ``rx_clk`` or ``cfg_clk`` register gets ``HB1xp67`` cells
+on its input up to 40 ps of hold slack at FF, unless its net is guarded. In
+the trial on run r14's timing database this took 211 endpoints and 553
+cells, left no crossing D input under 40 ps at FF (209 before), and changed
+no functional slack. It has not been routed yet.
+
 The functional slack at SS is then read again, and the stage fails if the
 WNS falls by more than 2 ps or the TNS by more than 20 ps. The result on run
 r11's timing database is listed below (trial on run r11's databases). Hold

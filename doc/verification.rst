@@ -382,6 +382,13 @@ change.
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
+- The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
+  (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps
+  and has been judged on placement parasitics only; no run has routed it.
+- The useful skew of IQC clocking, section 3.8, moves the delayed
+  registers past the specification's 350 ps insertion limit and sets the
+  ``core_clk`` skew over 80 ps (run r14). The clock report judges them
+  with every other sink, and the pending list carries the misses.
 - The useful-skew stages of IQC clocking, section 3.8, are chosen on
   placement parasitics at SS only; the sinks' launched paths keep at least
   150 ps of setup slack, and the later capture clock's hold cost is left to
