@@ -304,7 +304,8 @@ After the level trees and the common pad, the last setup misses of run r13
 (-25.5 ps at SS after routing) were five landing registers of the
 derotator. Their paths from ``u_derotator.frequency`` run through 28 SLVT
 cells, 900 ps of the 941 ps period, and the ECO round found no LVT cell left
-on them. These registers hang on four ungated leaf buffers of their own; the
+on them. These registers hang on four leaf buffers of their own in the front
+region, with no local gate; the
 paths that they launch had 598 ps or more of setup slack, and the paths into
 them 37 ps or more of hold slack at SS (run r13, routed).
 
@@ -322,7 +323,8 @@ This is a deliberate exception to the equal stage count of section 3.4: the
 registers on these leaves see one or two more stages than the rest of their
 tree, and arrive later by that much. A slower leaf cell from the sizes of
 section 3.4 would keep the count, at a coarser step; the stages were taken
-because their delay is small and even (about 23 ps each at SS). In the trial
+because their delay is small and even (about 23 ps each at SS on placement
+parasitics, about 26 ps after routing in run r14). In the trial
 on run r13's timing database, four leaves of 2 to 6 landing registers each
 took two stages (8 buffers), and the setup WNS at SS went from -27.6 ps to
 0.0 ps on placement parasitics, with -15.8 ps of hold left to the hold
@@ -335,8 +337,14 @@ pins at up to 424.5 ps at SS, against the specification's 350 ps insertion
 limit, and set the ``core_clk`` skew (109.9 ps at SS, 80.7 ps at FF,
 against 80 ps). In run r13 ``landing_step[30]`` reached its pin at 346.6 ps
 at SS, so any delay beyond 3.4 ps breaks the insertion limit: the useful
-skew trades the insertion, skew and ``cfg_clk`` match targets for setup on
-these paths, and the pending list carries both.
+skew trades the skew and ``cfg_clk`` match targets for setup on these
+paths, and adds to an insertion miss that stands without it (the eq and
+back regions' latest sinks reach 352.1 and 350.7 ps at SS in run r14). The
+stage checks neither insertion nor skew nor the leaf slew, and it stops at
+20 ps of capture slack where the setup repair works to 10 ps, so the leaf
+of ``landing_step[30]`` took a third stage at 18.0 ps. The pending list
+carries the misses, and the IQC design review the findings on this
+method.
 
 4. rx_clk and cfg_clk
 =====================
@@ -576,8 +584,9 @@ its wire falling from 57.6 to 21.2 ps, and another head lost 37.6 ps.
 After both passes, each such head gets ``HB4xp67`` delay cells on its scan
 input until its hold slack reaches 75 ps; the shift paths have about 2 ns
 of setup slack. In the trial on run r13's timing database, 6 of the 16
-heads took 8 cells, and shift hold ended at +22.3 ps at SS and +15.0 ps at
-FF.
+heads, those still on their port buffer's net, took 8 cells, and shift
+hold ended at +22.3 ps at SS and +15.0 ps at FF. The other 10 heads sit
+behind repair buffers and are not examined.
 
 The balance matches SS medians, and at FF the ``core_clk`` trunk and
 front tree gained more from routing than their estimate showed. In run r14

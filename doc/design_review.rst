@@ -398,3 +398,109 @@ named.
      - Section 3 corrected.
      - this review
      - handled
+
+4. Review of the closure changes
+================================
+
+The useful skew of IQC clocking, section 3.8, the shift balance at routed
+offsets and the chain heads' and crossings' margins of section 6, and the
+design repair at global route were reviewed after run r14, from the
+requirements, those sections, the flow scripts and run r14's reports. Each
+finding was shown by a worked case on run r14's figures (SS, extracted
+parasitics, unless a corner is named).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - UR-1
+     - The useful skew puts ``landing_step[30]`` at 424.5 ps against the
+       350 ps insertion limit, the ``core_clk`` skew at 109.9 ps at SS and
+       80.7 ps at FF against 80 ps, and the ``cfg_clk`` match at 87.3 ps
+       against 40 ps. The stage checks neither insertion nor skew.
+     - high
+     - Bound the delay by the insertion and skew limits, and close the
+       landing paths another way: an earlier launch leaf for
+       ``u_derotator.frequency`` where the paths into it have the slack,
+       or a pipeline stage in the RTL.
+     - clock report after the tree and after routing
+     - open, listed in the pending list
+   * - UR-2
+     - The stage seeks 20 ps of capture slack where the setup repair works
+       to 10 ps. The leaf of ``landing_step[30]`` took a third stage at
+       18.0 ps, about 26 ps more insertion after routing.
+     - medium
+     - Target the repair margin and stop before a clock limit.
+     - timing stage report
+     - open
+   * - UR-3
+     - The candidate rule accepts any scan flop, port registers included.
+       The port register skew is 37.4 ps against 47.05 ps, less than one
+       stage of room. An endpoint under a crossing bound that ignores clock
+       latency gains nothing from a later clock.
+     - medium
+     - Leave out port registers, endpoints other than ``core_clk`` to
+       ``core_clk`` and leaves that hold an rx or cfg capture.
+     - none yet; no such leaf was taken in run r14
+     - open
+   * - UR-4
+     - A register that launches into two path groups gives two path ends,
+       and the launched-slack check read the list as one path end, which
+       stops the stage with a Tcl error. Run r14 did not meet such a
+       register.
+     - medium
+     - Every path end is read.
+     - query on run r14's timing database: ``u_sequencer.frame_word[0]``
+       gives two path ends, and the old form stops with ``invalid command
+       name``; the fixed stage on run r13's timing database gave the same
+       8 buffers as before
+     - fixed in the timing stage after run r14
+   * - UR-5
+     - The run record, the pending list and the README gave every clock
+       miss to the useful skew, but the eq and back regions' latest sinks
+       reach 352.1 and 350.7 ps without it.
+     - medium
+     - The texts give each region's figure and the insertion miss of the
+       trees themselves.
+     - this review
+     - handled
+   * - UR-6
+     - The shift balance matches SS medians, but shift hold binds at FF.
+       After the balance ``rx_clk`` was already 7.9 ps before ``core_clk``
+       at FF, and after routing 29.8 ps, so 55 endpoints needed the ECO
+       round's cells. The offsets are one run's constants.
+     - medium
+     - Balance where hold binds, and derive the offsets in the flow. The
+       crossing margin of section 6.3 covers the crossings meanwhile.
+     - trial on run r14's timing database (crossing margin)
+     - open; the margin is not yet routed
+   * - UR-7
+     - The chain-head margin takes only heads still on their ``scan_in``
+       buffer's net: 6 of 16. A head behind a repair buffer keeps its long
+       wire, which lost up to 59.0 ps to routing in run r13, with a 15 ps
+       margin.
+     - medium
+     - Find every head from the chain list and measure it at FF.
+     - none yet
+     - open; section 6.3 corrected
+   * - UR-8
+     - Section 3.8 called the landing leaves ungated (they lie in the front
+       region), gave the placement stage delay only, and quoted hold into
+       the registers at SS, where hold binds at FF. The useful-skew stages
+       get no slew check of their own; the crossing margin may add up to
+       four ``HB1xp67`` cells, beyond the 100 ps that the functional guard
+       assumes; with ``test_mode`` free at global route, the ``scan_clk``
+       legs are data nets to the design repair.
+     - low
+     - Section 3.8 corrected. Sign-off's clock-pin slew (51.3 ps at TT)
+       and the stage's functional slack check stand for the rest. The
+       ``scan_clk`` legs were compared cell by cell before and after global
+       route in run r14 and were unchanged.
+     - sign-off clocks, shift hold stage's slack check, run r14
+     - handled for the text; the rest open

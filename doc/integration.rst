@@ -396,7 +396,7 @@ Setup in ``func``               -25.5 ps at SS on 5 endpoints of the            
                                 registers                                         r14
 ``core_clk`` insertion          362.0 ps at SS against 350 ps;                    r13
                                 424.5 ps at SS at the useful-skew landing         r14
-                                registers
+                                registers, and 352.1 ps in the eq region
 ``core_clk`` skew               47.9 ps at SS, 55.8 ps at FF (met);               r13
                                 109.9 ps at SS and 80.7 ps at FF against 80 ps,   r14
                                 set by the useful-skew registers

@@ -382,6 +382,10 @@ change.
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
+- The useful-skew stage accepts port registers and endpoints under a
+  crossing bound, and checks no leaf slew, insertion or skew; the chain-head
+  margin examines only heads still on their port buffer's net (IQC design
+  review, UR-2, UR-3, UR-7 and UR-8).
 - The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
   (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps
   and has been judged on placement parasitics only; no run has routed it.

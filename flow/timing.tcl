@@ -158,8 +158,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 
 # Run r13's last setup misses (-25.5 ps at SS) are the derotator's landing
 # registers: 28 SLVT cells take 900 ps of the 941 ps period, and no LVT cell
-# was left on the path. Those registers sit under ungated leaf buffers of
-# their own, the paths they launch had 598 ps or more of setup slack, and the
+# was left on the path. Those registers sit under leaf buffers of their own
+# in the front region, with no local gate, the paths they launch had 598 ps or more of setup slack, and the
 # paths into them 37 ps or more of hold slack (run r13, routed). So after
 # setup repair, the leaf of each endpoint that still fails gets buffers of
 # the leaf's own kind between its driver and its sinks, one a round, until
@@ -203,9 +203,14 @@ proc skew_candidates {} {
         set usable 0
         break
       }
-      set launched [find_timing_paths -from $sink -path_delay max -group_path_count 1]
-      if {[llength $launched] && [sta::time_sta_ui [$launched slack]] < $skew_out} {
-        set usable 0
+      # A register that launches into several path groups gives one path
+      # end for each.
+      foreach launched [find_timing_paths -from $sink -path_delay max -group_path_count 1] {
+        if {[sta::time_sta_ui [$launched slack]] < $skew_out} {
+          set usable 0
+        }
+      }
+      if {!$usable} {
         break
       }
     }

@@ -28,7 +28,8 @@ setup, hold and slew were met in both modes at SS, TT and FF. Those rows
 were removed after the run. Routing and DRC stay open on the ECO round's
 cut-down routing. The project's clock report failed after the tree and
 after routing on ``core_clk`` insertion and skew and on the ``cfg_clk``
-match, all set by the useful-skew registers (section 3). The design is not
+match. The useful-skew registers set all three figures, but the insertion
+limit is also missed without them (section 3). The design is not
 signed off.
 
 1. Stages
@@ -109,8 +110,9 @@ mutants     passed  28 of 30, 19 of 20 in control (the same 3 survivors as
 =========== ======= ==========================================================
 
 The other checks passed as in run r13: lock, placement, size, structure,
-grid, design, bench, equivalence, LVS, crossings, memories, parasitics,
-corners, gate simulation, rtl, sdc and goals. The command's
+grid, design, bench, equiv, lvs, crossings, macros, parasitics, corners,
+gatesim, rtl, sdc, constrained, exceptions and goals. Antenna, frozen,
+rebuilt, levels, faults and record were not applicable. The command's
 ``slack`` and ``electrical`` checks were run again on this run's layout with
 the two rows removed (``signoff run --only slack,electrical``); their result
 is given in section 6.
@@ -119,8 +121,8 @@ is given in section 6.
 ============================
 
 The timing stage found the same five failing endpoints as run r13 after its
-setup repair, the derotator's landing registers, on four ungated leaves of
-2 to 6 registers each. Two rounds gave each leaf a ``BUFx4`` stage; the
+setup repair, the derotator's landing registers, on four leaves of 2 to 6
+registers each in the front region, with no local gate. Two rounds gave each leaf a ``BUFx4`` stage; the
 leaf of ``landing_step[30]`` and ``[31]`` took a third (worst capture slack
 -4.8, 18.0 and 40.8 ps at SS after each round on placement parasitics). The
 setup repair then had no failing endpoint. After routing the landing paths
@@ -133,9 +135,11 @@ specification's 350 ps insertion limit, and make it the latest
 ``core_clk`` sink, so that the skew is 109.9 ps at SS and 80.7 ps at FF
 against 80 ps, and ``cfg_clk``, matched to ``core_clk``'s latest sink,
 reads 87.3 ps under it at SS and 69.9 ps at FF against the clocking plan's
-40 ps. The other regions' latest sinks are at 347.1 to 352.1 ps at SS and the
-ungated tree's at 339.5 ps (clock report after routing, per region); the
-report does not list the front region without the landing registers. In
+40 ps. The other regions' latest sinks are at 347.1 to 352.1 ps at SS, so the eq
+region (352.1 ps) and the back region (350.7 ps) miss the insertion limit
+without any useful skew, and the ungated tree's latest sink is at 339.5 ps
+(clock report after routing, per region). The report does not list the
+front region without the landing registers. In
 run r13, without the useful skew, ``landing_step[30]`` reached its pin at
 346.6 ps at SS after routing (same report settings), 3.4 ps under the
 limit, so no delay that keeps the 350 ps limit can take up the 25 ps that
