@@ -382,21 +382,19 @@ change.
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
-- The useful-skew stage accepts port registers and endpoints under a
-  crossing bound, and checks no leaf slew, insertion or skew; the chain-head
-  margin examines only heads still on their port buffer's net (IQC design
-  review, UR-2, UR-3, UR-7 and UR-8).
+- The chain-head margin examines only heads still on their port buffer's
+  net, 6 of 16 in run r14 (IQC design review, UR-7).
 - The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
   (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps
   and has been judged on placement parasitics only; no run has routed it.
-- The useful skew of IQC clocking, section 3.8, moves the delayed
-  registers past the specification's 350 ps insertion limit and sets the
-  ``core_clk`` skew over 80 ps (run r14). The clock report judges them
-  with every other sink, and the pending list carries the misses.
-- The useful-skew stages of IQC clocking, section 3.8, are chosen on
-  placement parasitics at SS only; the sinks' launched paths keep at least
-  150 ps of setup slack, and the later capture clock's hold cost is left to
-  the hold repairs.
+- The useful skew of IQC clocking, section 3.8, is chosen on placement
+  parasitics at SS only and checks no leaf slew, insertion or skew. It
+  accepts port registers and endpoints under a crossing bound, and leaves
+  the later capture clock's hold cost to the hold repairs. In run r14 it
+  moved the delayed registers past the specification's 350 ps insertion
+  limit and the ``core_clk`` skew over 80 ps; the clock report judges them
+  with every other sink, and the pending list carries the misses (IQC
+  design review, UR-1 to UR-3 and UR-8).
 - In CI the mutants check runs beside synthesis and the other RTL checks. A
   mutant whose proof is still open after about a minute stays a survivor, so
   a heavily loaded machine can leave survivors that a run alone would prove.

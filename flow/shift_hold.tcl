@@ -131,7 +131,24 @@ guard $guarded 0
 # head lost 37.6 ps. These heads therefore get delay cells on their scan
 # input up to head_margin. The shift paths have some 2 ns of setup slack.
 set head_margin 75.0
-set head_cells  {HB4xp67_ASAP7_75t_L}
+set head_cell   HB4xp67_ASAP7_75t_L
+
+# Delay cells on one register input, at most four, until its hold slack
+# reaches the margin; returns the count
+array set delay_count {shift_head 0 shift_cross 0}
+proc delay_input {pin cell margin prefix} {
+  set count 0
+  while {[get_property $pin slack_min] < $margin && $count < 4} {
+    set name ${prefix}_[incr ::delay_count($prefix)]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
+    incr count
+  }
+  return $count
+}
+
+proc pin_instance {name} {
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
 set heads {}
 foreach inst [$block getInsts] {
   if {![string match scan_in_buffer_* [$inst getName]]} {
@@ -144,18 +161,12 @@ foreach inst [$block getInsts] {
   }
 }
 set existing [instance_names]
-set head_delays 0
 foreach pin $heads {
-  set count 0
-  while {[get_property $pin slack_min] < $head_margin && $count < 4} {
-    set name shift_head_[incr head_delays]
-    insert_buffer -buffer_cell $head_cells -load_pins $pin -buffer_name $name -net_name $name
-    incr count
-  }
+  set count [delay_input $pin $head_cell $head_margin shift_head]
   puts [format "shift_hold: chain head %s, %d delay cells, hold slack %.1f ps" [get_full_name $pin] $count \
           [get_property $pin slack_min]]
 }
-puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $head_delays delay cells"
+puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $delay_count(shift_head) delay cells"
 legalize_new $existing
 
 # ------------------------------------------------------------------------------
@@ -176,8 +187,7 @@ set cross_cell   HB1xp67_ASAP7_75t_L
 set domain_of [dict create]
 foreach clock {core_clk rx_clk cfg_clk} {
   foreach pin [domain_sinks [clock_root_net $clock]] {
-    set name [get_full_name $pin]
-    dict set domain_of [string range $name 0 [expr {[string last / $name] - 1}]] $clock
+    dict set domain_of [pin_instance [get_full_name $pin]] $clock
   }
 }
 # Names first: a later search frees the path ends of an earlier one.
@@ -190,13 +200,12 @@ foreach name $guarded {
   dict set guarded_set $name {}
 }
 set existing [instance_names]
-set cross_delays 0
 set cross_guarded 0
 set cross_ends 0
 foreach item $ends {
   lassign $item end start
-  set end_inst   [string range $end 0 [expr {[string last / $end] - 1}]]
-  set start_inst [string range $start 0 [expr {[string last / $start] - 1}]]
+  set end_inst   [pin_instance $end]
+  set start_inst [pin_instance $start]
   if {![dict exists $domain_of $end_inst] || ![dict exists $domain_of $start_inst]
       || [dict get $domain_of $end_inst] ne "core_clk" || [dict get $domain_of $start_inst] eq "core_clk"} {
     continue
@@ -207,15 +216,10 @@ foreach item $ends {
     incr cross_guarded
     continue
   }
-  set count 0
-  while {[get_property $pin slack_min] < $cross_margin && $count < 4} {
-    set name shift_cross_[incr cross_delays]
-    insert_buffer -buffer_cell $cross_cell -load_pins $pin -buffer_name $name -net_name $name
-    incr count
-  }
+  delay_input $pin $cross_cell $cross_margin shift_cross
 }
 puts "shift_hold: $cross_ends crossing endpoints into core_clk under $cross_margin ps at FF,\
-  $cross_delays delay cells, $cross_guarded left on guarded nets"
+  $delay_count(shift_cross) delay cells, $cross_guarded left on guarded nets"
 legalize_new $existing
 check_placement -verbose
 

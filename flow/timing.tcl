@@ -156,17 +156,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 # Useful skew at the capture leaves
 # ------------------------------------------------------------------------------
 
-# Run r13's last setup misses (-25.5 ps at SS) are the derotator's landing
-# registers: 28 SLVT cells take 900 ps of the 941 ps period, and no LVT cell
-# was left on the path. Those registers sit under leaf buffers of their own
-# in the front region, with no local gate, the paths they launch had 598 ps or more of setup slack, and the
-# paths into them 37 ps or more of hold slack (run r13, routed). So after
-# setup repair, the leaf of each endpoint that still fails gets buffers of
-# the leaf's own kind between its driver and its sinks, one a round, until
-# the worst slack of the endpoints it captures reaches skew_target or
-# skew_max buffers stand, provided that every sink is a scan flop whose
-# launched paths have at least skew_out of setup slack. Hold repair below
-# then sees the later capture clock.
+# Run r13's last setup misses (-25.5 ps at SS) were the derotator's landing
+# registers, behind 28 SLVT cells (900 ps of the 941 ps period). They have
+# leaf buffers of their own, and launch with 598 ps or more of setup slack.
+# So the leaf of each endpoint still failing after setup repair gets one
+# more buffer a round until its captures reach skew_target, provided every
+# sink is a scan flop launching with at least skew_out. The hold repair
+# below sees the later clock. The delay counts against the insertion and
+# skew limits (IQC design review, UR-1).
 set skew_cell   BUFx4_ASAP7_75t_L
 set skew_target 20.0               ;# ps of setup slack sought at SS
 set skew_out    150.0              ;# ps of setup slack every sink must launch with
@@ -223,10 +220,6 @@ proc skew_candidates {} {
   return $leaves
 }
 
-proc worst_capture {endpoints} {
-  return [tcl::mathfunc::min {*}[lmap endpoint $endpoints {get_property [get_pins $endpoint] slack_max}]]
-}
-
 set chains [skew_candidates]
 set skew_index 0
 for {set round 1} {$round <= $skew_max && [dict size $chains]} {incr round} {
@@ -247,7 +240,9 @@ for {set round 1} {$round <= $skew_max && [dict size $chains]} {incr round} {
   estimate_parasitics -placement
   set chains [dict create]
   dict for {name chain} $next {
-    set worst [worst_capture [dict get $chain endpoints]]
+    set worst [tcl::mathfunc::min {*}[lmap endpoint [dict get $chain endpoints] {
+      get_property [get_pins $endpoint] slack_max
+    }]]
     puts [format "useful skew: round %d, %s worst capture slack %.1f ps" $round $name $worst]
     if {$worst < $skew_target} {
       dict set chains $name $chain
