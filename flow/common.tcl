@@ -22,6 +22,12 @@ set pin_layer_h   M4
 set pin_layer_v   M5
 set min_route     M2
 set max_route     M7
+# Clock nets that drive clock cells (trunk, roots, tree levels) route on M4
+# and above, the layers whose resistance the tree's wire estimate assumes
+# (set_wire_rc -clock -layer M5); the leaf nets to the flops keep every layer.
+# Run r14 had 84% of its clock wire on M2 and M3, which have about twice the
+# resistance of M4 and M5 (IQC clocking, section 3.9).
+set min_clock_route M4
 
 # ------------------------------------------------------------------------------
 # Scan

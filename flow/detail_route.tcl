@@ -6,7 +6,7 @@ source flow/common.tcl
 open_stage global_route
 read_guides $build_dir/route.guide
 
-set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
+set_routing_layers -signal $min_route-$max_route -clock $min_clock_route-$max_route
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 

@@ -26,27 +26,51 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
+set hold_margin  5.0
+set setup_margin 10.0
 set swaps {}
 if {[sta::worst_slack -max] < 0} {
-  set swaps [vt_swap_setup $build_dir/detail_route.spef $corners 5 5]
+  set swaps [vt_swap_setup $build_dir/detail_route.spef $corners 5 $hold_margin]
 }
+set hold_swaps {}
 if {[sta::worst_slack -min] < 0} {
-  # Hold repair inserts buffers; their nets are routed in the cut-down copy.
-  # The router's callbacks are started only here, after the swaps.
+  set hold_swaps [vt_swap_hold $hold_margin $setup_margin ""]
+  read_routed_parasitics $build_dir/detail_route.spef $corners
+}
+set short {}
+if {[sta::worst_slack -min] < 0} {
+  # What the swaps left gets delay cells on the endpoint, within its own
+  # setup slack; their nets are routed in the cut-down copy. The router's
+  # callbacks are started only here, after the swaps.
   start_router_callbacks
   set before [snapshot $block]
-  repair_hold
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < 0} {
+      set budget [expr {[get_property $pin slack_max] - $setup_margin}]
+      lassign [fix_endpoint $pin $budget $hold_margin] count used
+      if {[get_property $pin slack_min] < 0} {
+        lappend short [format "%s %.1f ps (setup budget %.1f ps, %.1f ps used)" \
+                         [get_full_name $pin] [get_property $pin slack_min] $budget $used]
+      }
+    }
+  }
   legalize_changes $block $before
   set counts [unroute_changes $block $before]
 } else {
   set counts [dict create new 0 reshaped 0 swapped 0 removed 0 unrouted 0]
 }
+set swaps [concat $swaps $hold_swaps]
 dict set counts swapped [expr {[dict get $counts swapped] + [llength $swaps]}]
 if {[llength $swaps] || [dict get $counts new] || [dict get $counts reshaped]
     || [dict get $counts removed]} {
   puts $report [join [timing_rows repair func $corners] \n]
   puts $report ""
   puts $report [join [count_rows $counts] \n]
+  puts $report [format "%-24s %6d" "hold swaps" [llength $hold_swaps]]
+  foreach line $short {
+    puts $report "  hold left: $line"
+  }
   foreach swap $swaps {
     puts $report [format "  swap %s %s -> %s" {*}$swap]
   }
@@ -73,6 +97,23 @@ foreach pin [endpoint_pins] {
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
     puts $dump [list [get_full_name $pin] $slack]
+  }
+}
+close $dump
+
+# Functional setup slack at the output of every SLVT cell, the budget of the
+# shift session's threshold swaps for hold
+set dump [open $build_dir/eco_func_cell_slack.txt w]
+foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < 1e6} {
+    puts $dump [list [get_full_name $cell] $worst]
   }
 }
 close $dump

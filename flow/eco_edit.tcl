@@ -10,6 +10,9 @@
 # extracted parasitics of the routed stage. A net changed by an earlier session
 # of the round keeps its old extracted network, which no longer names the new
 # buffer's pin, so its delay is an estimate until the round's own extraction.
+# The estimate comes first after every swap too: with the extracted networks
+# read over swapped cells alone, insert_buffer stopped on run r15's block
+# (EST-0104, inconsistent parasitics state).
 proc read_routed_parasitics {spef corners} {
   estimate_parasitics -placement
   foreach corner $corners {
@@ -83,9 +86,7 @@ proc vt_swap_setup {spef corners max_passes hold_margin} {
       break
     }
   }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_routed_parasitics $spef $corners
   set undone 0
   dict for {name change} $swaps {
     set cell [get_cells $name]
@@ -100,9 +101,7 @@ proc vt_swap_setup {spef corners max_passes hold_margin} {
     }
   }
   if {$undone} {
-    foreach corner $corners {
-      read_spef -corner $corner $spef
-    }
+    read_routed_parasitics $spef $corners
   }
   puts "vt_swap_setup: [dict size $swaps] swaps kept, $undone undone for hold"
   set result {}
@@ -112,20 +111,126 @@ proc vt_swap_setup {spef corners max_passes hold_margin} {
   return $result
 }
 
-# repair_timing -hold can stop with a few endpoints left (RSZ-0064), so up to
-# two more passes are tried.
-proc repair_hold {} {
-  for {set pass 1} {$pass <= 3 && [sta::worst_slack -min] < 0} {incr pass} {
-    repair_timing -hold -hold_margin 5
+# Hold repair by threshold-voltage swaps, the mirror of vt_swap_setup, so
+# that small misses need no new wire. For each endpoint below hold_margin,
+# the SLVT cells of its worst hold path are swapped to their LVT twins one at
+# a time, from the endpoint back, until the endpoint meets the margin. A swap
+# is undone when the cell's output then has less than setup_margin of setup
+# slack in this session, or when the budget proc, given the cell and the
+# delay that the swap added at its output, refuses it (the shift session
+# asks for the functional slack there). Flops, latches, clock gates and
+# memories keep their cells. Returns the list of {instance old new} swaps.
+# Run r15's routed block failed functional hold by 0.2 ps at FF, and the
+# resizer's hold repair then stopped on the routed parasitics (EST-0104).
+proc vt_swap_hold {hold_margin setup_margin budget_proc} {
+  set swaps [dict create]
+  set tried [dict create]
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                                  -group_path_count 100000 -endpoint_path_count 1] {
+    get_full_name [$path_end pin]
+  }]
+  foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      continue
+    }
+    # Cells are taken by name first: the next search frees these points.
+    set cells {}
+    foreach point [get_property [find_timing_paths -to $pin -path_delay min] points] {
+      set point_pin [get_property $point pin]
+      if {[catch {get_property $point_pin direction} direction] || $direction ne "output"
+          || [catch {get_cells -of_objects $point_pin} cell] || $cell eq ""} {
+        continue
+      }
+      set cells [linsert $cells 0 [list [get_full_name $cell] [get_full_name $point_pin]]]
+    }
+    foreach entry $cells {
+      lassign $entry name output
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name {}
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]
+          || [regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} $master]} {
+        continue
+      }
+      set twin ${base}_ASAP7_75t_L
+      if {[get_lib_cells -quiet */$twin] eq ""} {
+        continue
+      }
+      set before [get_property [get_pins $output] arrival_max_rise]
+      replace_cell [get_cells $name] $twin
+      set added  [expr {[get_property [get_pins $output] arrival_max_rise] - $before}]
+      set setup  [get_property [get_pins $output] slack_max]
+      if {([string is double -strict $setup] && $setup < $setup_margin)
+          || ($budget_proc ne "" && ![$budget_proc $name $added])} {
+        replace_cell [get_cells $name] $master
+        continue
+      }
+      dict set swaps $name [list $master $twin]
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+    }
   }
+  puts "vt_swap_hold: [dict size $swaps] swaps, [dict size $tried] cells tried"
+  set result {}
+  dict for {name change} $swaps {
+    lappend result [list $name {*}$change]
+  }
+  return $result
+}
+
+# Hold repair by delay cells on each failing endpoint's own input, so that
+# only the paths into it slow down, and by no more than its budget (ps of
+# setup slack that it may give up). The resizer's hold repair puts delay on
+# shared nets inside the paths: on run r11 it took the rx FIFO's read
+# multiplexer through up to eight delay cells and functional setup to -362.2
+# ps. Returns the count of cells and the delay used.
+set delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+# Late delay of each cell, raised to the largest seen
+array set cell_delay {
+  HB4xp67_ASAP7_75t_L 120.0
+  HB3xp67_ASAP7_75t_L 90.0
+  HB2xp67_ASAP7_75t_L 60.0
+  HB1xp67_ASAP7_75t_L 40.0
+}
+set delay_count 0
+
+proc fix_endpoint {pin budget hold_margin} {
+  global delay_cells cell_delay
+  set used 0.0
+  set count 0
+  while {[get_property $pin slack_min] < $hold_margin && $count < 8} {
+    set cell ""
+    foreach candidate $delay_cells {
+      if {$cell_delay($candidate) <= $budget - $used} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
+      break
+    }
+    # Without a name, insert_buffer crashes in makeNewInstName.
+    set name eco_hold_[incr ::delay_count]
+    set setup [get_property $pin slack_max]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
+    set added [expr {$setup - [get_property $pin slack_max]}]
+    set cell_delay($cell) [expr {max($cell_delay($cell), $added)}]
+    set used [expr {$used + $added}]
+    incr count
+  }
+  return [list $count $used]
 }
 
 # The global router follows every cell swap by callback, and on this block a
 # swap crashed it (SIGSEGV in addDirtyNet) unless its incremental mode was
 # started first. Its guides are not used: the routing session makes its own.
 proc start_router_callbacks {} {
-  global min_route max_route
-  set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
+  global min_route max_route min_clock_route
+  set_routing_layers -signal $min_route-$max_route -clock $min_clock_route-$max_route
   set_global_routing_layer_adjustment $min_route-$max_route 0.25
   global_route -start_incremental
 }

@@ -269,7 +269,7 @@ puts [format "eco_route: %d held nets with %d shapes, %d supply shapes, %d block
 # Route
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
+set_routing_layers -signal $min_route-$max_route -clock $min_clock_route-$max_route
 set_global_routing_layer_adjustment $min_route-$max_route 0.25
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion_eco.rpt

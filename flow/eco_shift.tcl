@@ -29,23 +29,15 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
-# The resizer's hold repair puts delay on shared nets inside the paths. On run
-# r11 it took the rx FIFO's read multiplexer through up to eight delay cells
-# and functional setup to -362.2 ps, even with each endpoint's functional
-# slack set as a max delay in this session. Each failing endpoint gets its
-# delay cells on its own input instead, so that only the paths into it slow
-# down, and no more delay than its functional setup slack less 10 ps.
+# Each failing endpoint gets threshold-voltage swaps on its path first
+# (vt_swap_hold), which need no new wire, and then delay cells on its own
+# input (fix_endpoint), in both cases within the functional setup slack that
+# the functional session left: a swapped cell keeps swap_floor ps of
+# functional slack at its output, and an endpoint's delay cells take no more
+# than its functional slack less setup_margin.
 set hold_margin  5.0
 set setup_margin 10.0
-set delay_cells  {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
-
-# Late delay of each cell, raised to the largest seen
-array set cell_delay {
-  HB4xp67_ASAP7_75t_L 120.0
-  HB3xp67_ASAP7_75t_L 90.0
-  HB2xp67_ASAP7_75t_L 60.0
-  HB1xp67_ASAP7_75t_L 40.0
-}
+set swap_floor   40.0
 
 proc read_func_slack {path} {
   set channel [open $path]
@@ -59,33 +51,16 @@ proc read_func_slack {path} {
   return $slack
 }
 
-set delay_count 0
+set cell_slack [read_func_slack $build_dir/eco_func_cell_slack.txt]
+proc func_budget {name added} {
+  global cell_slack swap_floor
+  return [expr {[dict exists $cell_slack $name] && [dict get $cell_slack $name] - $added >= $swap_floor}]
+}
 
-proc fix_endpoint {pin budget} {
-  global hold_margin delay_cells cell_delay
-  set used 0.0
-  set count 0
-  while {[get_property $pin slack_min] < $hold_margin && $count < 8} {
-    set cell ""
-    foreach candidate $delay_cells {
-      if {$cell_delay($candidate) <= $budget - $used} {
-        set cell $candidate
-        break
-      }
-    }
-    if {$cell eq ""} {
-      break
-    }
-    # Without a name, insert_buffer crashes in makeNewInstName.
-    set name eco_hold_[incr ::delay_count]
-    set setup [get_property $pin slack_max]
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
-    set added [expr {$setup - [get_property $pin slack_max]}]
-    set cell_delay($cell) [expr {max($cell_delay($cell), $added)}]
-    set used [expr {$used + $added}]
-    incr count
-  }
-  return [list $count $used]
+set hold_swaps {}
+if {[sta::worst_slack -min] < $hold_margin} {
+  set hold_swaps [vt_swap_hold $hold_margin 0.0 func_budget]
+  read_routed_parasitics $build_dir/detail_route.spef $corners
 }
 
 # Register inputs get delay cells; a failing output port is only reported.
@@ -101,19 +76,20 @@ if {[sta::worst_slack -min] < $hold_margin} {
   }
 }
 
+set short {}
+set counts [dict create new 0 reshaped 0 swapped 0 removed 0 unrouted 0]
 if {[llength $failing]} {
   set func_slack [read_func_slack $build_dir/eco_func_slack.txt]
   start_router_callbacks
   set before [snapshot $block]
   set inserted 0
-  set short {}
   foreach item [lsort -real -index 1 $failing] {
     lassign $item pin slack kind
     set name [get_full_name $pin]
     set budget [expr {[dict exists $func_slack $name] ? [dict get $func_slack $name] - $setup_margin : 1e6}]
     set used 0.0
     if {$kind eq "pin"} {
-      lassign [fix_endpoint $pin $budget] count used
+      lassign [fix_endpoint $pin $budget $hold_margin] count used
       incr inserted $count
     }
     if {[get_property $pin slack_min] < 0} {
@@ -124,11 +100,18 @@ if {[llength $failing]} {
   puts "eco_shift: [llength $failing] endpoints below the margin, $inserted delay cells, [llength $short] still failing"
   legalize_changes $block $before
   set counts [unroute_changes $block $before]
+}
+dict set counts swapped [expr {[dict get $counts swapped] + [llength $hold_swaps]}]
 
+if {[llength $failing] || [llength $hold_swaps]} {
   puts $report [join [timing_rows repair shift $corners] \n]
   puts $report ""
   puts $report [join [count_rows $counts] \n]
-  puts $report [format "%-24s %6d" "endpoints repaired" [expr {[llength $failing] - [llength $short]}]]
+  puts $report [format "%-24s %6d" "hold swaps" [llength $hold_swaps]]
+  foreach swap $hold_swaps {
+    puts $report [format "  swap %s %s -> %s" {*}$swap]
+  }
+  puts $report [format "%-24s %6d" "endpoints with cells" [llength $failing]]
   puts $report [format "%-24s %6d" "endpoints left" [llength $short]]
   foreach line $short {
     puts $report "  $line"

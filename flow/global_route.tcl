@@ -10,7 +10,7 @@ read_constraints constraints/iqc_func.sdc
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 
-set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
+set_routing_layers -signal $min_route-$max_route -clock $min_clock_route-$max_route
 set_global_routing_layer_adjustment $min_route-$max_route 0.25
 
 global_route -congestion_iterations 50 -verbose \

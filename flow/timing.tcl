@@ -153,103 +153,201 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 
 # ------------------------------------------------------------------------------
-# Useful skew at the capture leaves
+# Useful skew at the launch leaves
 # ------------------------------------------------------------------------------
 
 # Run r13's last setup misses (-25.5 ps at SS) were the derotator's landing
-# registers, behind 28 SLVT cells (900 ps of the 941 ps period). They have
-# leaf buffers of their own, and launch with 598 ps or more of setup slack.
-# So the leaf of each endpoint still failing after setup repair gets one
-# more buffer a round until its captures reach skew_target, provided every
-# sink is a scan flop launching with at least skew_out. The hold repair
-# below sees the later clock. The delay counts against the insertion and
-# skew limits (IQC design review, UR-1).
-set skew_cell   BUFx4_ASAP7_75t_L
+# registers, behind 28 SLVT cells (900 ps of the 941 ps period), launched by
+# registers whose own inputs keep 425 ps or more of setup slack. Run r14
+# delayed the capture leaves instead, which put the landing registers 74.5
+# ps over the insertion limit (IQC design review, UR-1). Here the launch side
+# moves: the leaf cell (local gate or leaf buffer) of every register in a
+# failing endpoint's fan-in whose worst path to it is below skew_target is
+# taken off its level-2 buffer and driven by a buffer of its own, placed
+# beside the root buffer of its tree and driven from the root net, which
+# skips both level stages with their fanout and wire; the leaf takes its
+# fastest size (ICGx5 or BUFx6f, SLVT). Rounds repeat while
+# the endpoints stay below the target. The buffers' size is the first of
+# the level sizes, slowest first, with which every failing endpoint reaches
+# skew_target, so that the leaves move no earlier than they must, or else
+# the size with the best worst slack. This lowers insertion; the skew that
+# it adds is read in the clock report against the limit. A leaf moves only
+# if it drives scan flops alone and every data input of every sink keeps
+# skew_in of setup slack. The hold repair below sees the earlier launch.
 set skew_target 20.0               ;# ps of setup slack sought at SS
-set skew_out    150.0              ;# ps of setup slack every sink must launch with
-set skew_max    3                  ;# buffers per leaf
+set skew_in     150.0              ;# ps of setup slack every sink's inputs must keep
+set skew_rounds 3
+set skew_sizes  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+                 BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+                 BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
 
-# Leaves of the failing endpoints that may be delayed, as a dict of the
-# leaf's net name to its sink clock pins and failing endpoints
-proc skew_candidates {} {
-  global skew_out
+proc escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Driver instance of a net, or ""
+proc net_driver {net} {
+  set iterm [$net getFirstOutput]
+  return [expr {$iterm eq "NULL" ? "" : [$iterm getInst]}]
+}
+
+# Worst setup slack over the failing endpoints, by name
+proc endpoints_slack {endpoints} {
+  return [tcl::mathfunc::min {*}[lmap endpoint $endpoints {
+    get_property [get_pins [escape $endpoint]] slack_max
+  }]]
+}
+
+# Launch leaves that may move, as a list of leaf instances
+proc launch_leaves {endpoints} {
+  global skew_target skew_in block
   set leaves [dict create]
-  # The endpoints are taken by name first: a later search frees the path
-  # ends of an earlier one, and reading one then stopped OpenROAD.
-  set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
-                                  -endpoint_path_count 1] {
-    get_full_name [$path_end pin]
-  }]
   foreach endpoint $endpoints {
-    set inst [get_cells -of_objects [get_pins $endpoint]]
-    if {![string match SDFH* [get_property $inst ref_name]]} {
+    # Every register of the endpoint's fan-in whose worst path to it is below
+    # the target: enumerating paths returns many routes through the cone
+    # from the same few registers. Names are taken first, since a later
+    # search frees the path ends of an earlier one.
+    set pin    [get_pins [escape $endpoint]]
+    set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] {get_full_name $start}]
+    foreach start $starts {
+      set cell [get_cells -quiet -of_objects [get_pins -quiet [escape $start]]]
+      if {$cell eq "" || ![string match SDFH* [get_property $cell ref_name]]} {
+        continue
+      }
+      set path_end [find_timing_paths -from [get_pins -of_objects $cell -filter "name == CLK"] -to $pin \
+                      -path_delay max]
+      if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $skew_target} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set leaf [net_driver [[$inst findITerm CLK] getNet]]
+      if {$leaf eq "" || [dict exists $leaves [$leaf getName]]} {
+        continue
+      }
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  set usable {}
+  dict for {name leaf} $leaves {
+    set master [[$leaf getMaster] getName]
+    if {![string match ICG* $master] && ![string match clock_leaf_* $name]} {
+      puts "useful skew: $name left, not a tree leaf"
       continue
     }
-    set name [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "name == CLK"]]]
-    if {[dict exists $leaves $name]} {
-      set entry [dict get $leaves $name]
-      dict lappend entry endpoints $endpoint
-      dict set leaves $name $entry
+    set input [$leaf findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    set level2 [net_driver [$input getNet]]
+    if {$level2 ne "" && [string match useful_skew_* [$level2 getName]]} {
       continue
     }
-    set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
-    set usable 1
-    foreach sink $sinks {
-      set register [get_cells -of_objects $sink]
-      if {![string match SDFH* [get_property $register ref_name]] || [get_property $sink name] ne "CLK"} {
-        set usable 0
+    set level1 [expr {$level2 eq "" ? "" : [net_driver [[$level2 findITerm A] getNet]]}]
+    set root   [expr {$level1 eq "" ? "" : [net_driver [[$level1 findITerm A] getNet]]}]
+    if {$root eq "" || ![string match clock_level2_* [$level2 getName]]
+        || ![string match clock_level1_* [$level1 getName]] || ![string match clock_root_* [$root getName]]} {
+      puts "useful skew: $name left, not below a root, level-1 and level-2 buffer"
+      continue
+    }
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    # Sinks are read through the timer, whose names match the netlist's.
+    set worst 1e6
+    foreach sink [get_pins -of_objects [get_nets [escape [[[$leaf findITerm $output] getNet] getName]]] \
+                    -filter "direction == input"] {
+      set cell [get_cells -of_objects $sink]
+      if {![string match SDFH* [get_property $cell ref_name]]} {
+        set worst -1e6
         break
       }
-      # A register that launches into several path groups gives one path
-      # end for each.
-      foreach launched [find_timing_paths -from $sink -path_delay max -group_path_count 1] {
-        if {[sta::time_sta_ui [$launched slack]] < $skew_out} {
-          set usable 0
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin name] eq "CLK"} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
         }
       }
-      if {!$usable} {
-        break
-      }
     }
-    if {$usable} {
-      dict set leaves $name [dict create sinks $sinks endpoints [list $endpoint]]
-    } else {
-      puts "useful skew: $endpoint left, its leaf $name has a sink that may not move"
+    if {$worst < $skew_in} {
+      puts [format "useful skew: %s left, a sink input has %.1f ps of setup slack" $name $worst]
+      continue
     }
+    lappend usable [list $leaf [$input getNet] $root $input]
   }
-  return $leaves
+  return $usable
 }
 
-set chains [skew_candidates]
-set skew_index 0
-for {set round 1} {$round <= $skew_max && [dict size $chains]} {incr round} {
-  set next [dict create]
-  dict for {name chain} $chains {
-    set sinks [dict get $chain sinks]
-    set buffer useful_skew_[incr skew_index]
-    insert_buffer -buffer_cell $skew_cell -load_pins $sinks -buffer_name $buffer -net_name $buffer
-    # The tool may number the names it is given, so the new net is read from
-    # a sink.
-    set net [get_nets -of_objects [lindex $sinks 0]]
-    set net [$block findNet [get_full_name $net]]
-    $net setSigType CLOCK
-    set driver [[$net getFirstOutput] getInst]
-    puts "useful skew: round $round, [$driver getName] ([[$driver getMaster] getName]) on [llength $sinks] sinks of $name"
-    dict set next [$net getName] $chain
+set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                                -endpoint_path_count 1] {
+  get_full_name [$path_end pin]
+}]
+set skew_buffers {}
+set skew_index   0
+for {set round 1} {$round <= $skew_rounds && [llength $endpoints]} {incr round} {
+  set moves [launch_leaves $endpoints]
+  puts [format "useful skew: round %d, %d failing endpoints, worst %.1f ps, %d launch leaves to move" \
+    $round [llength $endpoints] [endpoints_slack $endpoints] [llength $moves]]
+  if {![llength $moves]} {
+    break
   }
-  estimate_parasitics -placement
-  set chains [dict create]
-  dict for {name chain} $next {
-    set worst [tcl::mathfunc::min {*}[lmap endpoint [dict get $chain endpoints] {
-      get_property [get_pins $endpoint] slack_max
-    }]]
-    puts [format "useful skew: round %d, %s worst capture slack %.1f ps" $round $name $worst]
-    if {$worst < $skew_target} {
-      dict set chains $name $chain
+  foreach move $moves {
+    lassign $move leaf leaf_net root leaf_input
+    set root_net [[$root findITerm Y] getNet]
+    set name useful_skew_[incr skew_index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_sizes 0]] $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $leaf_input disconnect
+    $leaf_input connect $net
+    # The leaf itself takes its fastest size; the buffer's size sets the move.
+    if {[string match ICG* [[$leaf getMaster] getName]]} {
+      replace_cell [$leaf getName] ICGx5_ASAP7_75t_SL
+    } else {
+      replace_cell [$leaf getName] BUFx6f_ASAP7_75t_SL
+    }
+    # Beside the root buffer, so that the root net gains no wire and the new
+    # buffer drives the distance to the leaf
+    lassign [$root getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend skew_buffers $buffer
+    puts "useful skew: [$leaf getName] moved from [$leaf_net getName] to $name on [$root_net getName]"
+  }
+  detailed_placement
+  set best_size  ""
+  set best_slack -1e9
+  foreach size $skew_sizes {
+    foreach buffer $skew_buffers {
+      replace_cell [$buffer getName] $size
+    }
+    estimate_parasitics -placement
+    set worst [endpoints_slack $endpoints]
+    puts [format "useful skew: round %d, %s, worst endpoint %.1f ps" $round $size $worst]
+    if {$worst > $best_slack} {
+      set best_size  $size
+      set best_slack $worst
+    }
+    if {$worst >= $skew_target} {
+      break
     }
   }
+  # Without a size that reaches the target, the best one stands.
+  if {$best_slack < $skew_target} {
+    foreach buffer $skew_buffers {
+      replace_cell [$buffer getName] $best_size
+    }
+    estimate_parasitics -placement
+    puts [format "useful skew: round %d, %s kept, worst endpoint %.1f ps" $round $best_size $best_slack]
+  }
+  # Endpoints that another launch leaf now holds below the target
+  set endpoints [lsort -unique [concat $endpoints [lmap path_end [find_timing_paths -path_delay max \
+                   -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {get_full_name [$path_end pin]}]]]
+  if {[endpoints_slack $endpoints] >= $skew_target} {
+    break
+  }
 }
-puts "useful skew: $skew_index buffers"
+puts "useful skew: [llength $skew_buffers] buffers"
+report_clock_latency -digits 1
 report_wns -digits 1
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 15
