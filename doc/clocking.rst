@@ -225,25 +225,30 @@ padded. ``cfg_clk`` is padded to the same median, so that it ends within
 
 The insertion delay and skew of ``core_clk`` were planned as below. The
 limits are the specification's. The results after the tree come from run
-r12 at SS on placement parasitics, before the common-latency pad, and those
-after routing from the release run r13 at SS on extracted parasitics, after
-the pad.
+r12 at SS on placement parasitics, before the common-latency pad; those
+after routing from run r13 (clock nets on every layer, no useful skew) and
+from run r16 (the clock nets of section 3.9 on M4 to M7, the launch-side
+useful skew of section 3.8), at SS on extracted parasitics, after the pad.
 
-====================================  =========  ===================  =============  =============
-Item                                  Plan       Limit                After tree     After routing
-====================================  =========  ===================  =============  =============
-Trunk, pin to gate clock pin          130 ps     150 ps at SS and FF  130.4-134.6    126.3-137.0
-Spread of arrival at the four gates   15 ps      15 ps at SS and FF   4.2 ps         10.6 ps
-Regional tree, gate pin to flop       190 ps                          about 190-217  about 187-227
-Insertion, pin to flop                320 ps     350 ps               351.8 ps       362.0 ps
-Skew over all ``core_clk`` sinks      80 ps      80 ps                98.5 ps        47.9 ps
-====================================  =========  ===================  =============  =============
+====================================  =========  ===================  =============  =============  =============
+Item                                  Plan       Limit                After tree     Routed, r13    Routed, r16
+====================================  =========  ===================  =============  =============  =============
+Trunk, pin to gate clock pin          130 ps     150 ps at SS and FF  130.4-134.6    126.3-137.0    113.8-115.8
+Spread of arrival at the four gates   15 ps      15 ps at SS and FF   4.2 ps         10.6 ps        2.1 ps
+Regional tree, gate pin to flop       190 ps                          about 190-217  about 187-227  about 135-213
+Insertion, pin to flop                320 ps     350 ps               351.8 ps       362.0 ps       328.4 ps
+Skew over all ``core_clk`` sinks      80 ps      80 ps                98.5 ps        47.9 ps        78.1 ps
+====================================  =========  ===================  =============  =============  =============
 
-After routing the insertion misses its limit by 12.0 ps at SS (263.4 ps at
-FF), at a flop of the front region, whose gate is also reached latest.
-In run r14 the useful skew of section 3.8 makes the delayed landing
-registers the latest sinks, at 424.5 ps at SS, and the skew 109.9 ps at SS
-and 80.7 ps at FF. The trees themselves are those of run r13.
+After routing, run r13 missed the insertion limit by 12.0 ps at SS (263.4
+ps at FF), at a flop of the front region, and run r14's capture-side useful
+skew took the delayed landing registers to 424.5 ps. Run r16 meets every
+limit after routing at SS and FF (224.2 ps and 56.5 ps at FF): routing the
+clock nets on M4 and above took 10 to 21 ps off the gates and up to 38 ps
+off the regions' latest sinks, and its skew is set by the useful skew's
+launch registers, 1.9 ps under the limit at SS. Run r16's clock report after
+the tree reads 353.7 ps of insertion at SS on placement parasitics, later
+than the routed tree (record of run r16).
 
 Before the pad the skew is set by the ungated tree, which the pad brings to
 the back tree's median. What remains is the spread within the back tree.
@@ -297,54 +302,80 @@ coefficient load is in progress, while the capture flop sees ``coef_valid``,
 and while a register copy is pending. ``coef_ready`` is low whenever the coef
 gate is closed and falls one cycle before it closes.
 
-3.8 Useful skew at the capture leaves
--------------------------------------
+3.8 Useful skew at the launch leaves
+------------------------------------
 
 After the level trees and the common pad, the last setup misses of run r13
-(-25.5 ps at SS after routing) were five landing registers of the
-derotator. Their paths from ``u_derotator.frequency`` run through 28 SLVT
-cells, 900 ps of the 941 ps period, and the ECO round found no LVT cell left
-on them. These registers hang on four leaf buffers of their own in the front
-region, with no local gate; the
-paths that they launch had 598 ps or more of setup slack, and the paths into
-them 37 ps or more of hold slack at SS (run r13, routed).
+(-25.5 ps at SS after routing) were the derotator's landing registers. Their
+paths from ``u_derotator.frequency``, ``queue_freq`` and ``queue_phase`` run
+through 28 SLVT cells, 900 ps of the 941 ps period, and the ECO round found
+no LVT cell left on them. The registers that launch them keep 425 ps or
+more of setup slack on their own inputs (run r13's timing database).
 
-The timing stage therefore delays such capture leaves, after its setup
-repair and before its hold repair (``flow/timing.tcl``). For each endpoint
-that still fails at SS on placement parasitics, the leaf net of its register
-is a candidate if every sink on it is a scan flop's clock pin and each of
-those flops launches with at least 150 ps of setup slack. Each candidate
-gets a ``BUFx4`` LVT stage, the leaf buffers' own kind, between the leaf and
-its sinks, one a round, until the worst slack of the endpoints that it
-captures reaches 20 ps or three stages stand. The setup repair runs again
-after it, and the hold repair then sees the later capture clock.
+Run r14 delayed the capture leaves instead, by up to three ``BUFx4``
+stages. That met setup (+0.4 ps at SS after routing) but put the landing
+registers at 424.5 ps at SS, 74.5 ps over the specification's 350 ps
+insertion limit, and the ``core_clk`` skew at 109.9 ps: their clock pins
+were already at 346.6 ps in run r13, so no capture delay fits under the
+limit (IQC design review, UR-1).
 
-This is a deliberate exception to the equal stage count of section 3.4: the
-registers on these leaves see one or two more stages than the rest of their
-tree, and arrive later by that much. A slower leaf cell from the sizes of
-section 3.4 would keep the count, at a coarser step; the stages were taken
-because their delay is small and even (about 23 ps each at SS on placement
-parasitics, about 26 ps after routing in run r14). In the trial
-on run r13's timing database, four leaves of 2 to 6 landing registers each
-took two stages (8 buffers), and the setup WNS at SS went from -27.6 ps to
-0.0 ps on placement parasitics, with -15.8 ps of hold left to the hold
-repair.
+From commit d052805 the timing stage moves the launch side instead, after
+its setup repair and before its hold repair (``flow/timing.tcl``). For each
+endpoint that still fails at SS on placement parasitics, every scan flop of
+its fan-in whose worst path to it has under 20 ps of slack names its leaf
+cell (a local gate or a leaf buffer). A leaf moves if it drives scan flops
+alone and every data input of those flops keeps 150 ps of setup slack. A
+moved leaf is taken off its level-2 buffer and driven by a buffer of its
+own, placed beside its tree's root buffer and driven from the root net, so
+that the leaf skips both level stages with their fanout and wire; the leaf
+takes its fastest size (``ICGx5`` SLVT). The buffers' size is the first of
+the level sizes, slowest first, with which every failing endpoint reaches
+20 ps, or else the size with the best worst slack, so that the leaves move
+no earlier than they must. Rounds repeat, up to three, while the endpoints
+stay under 20 ps. The setup repair runs again after it, and the hold repair
+then sees the earlier launch.
 
-In run r14 the stage gave the same four leaves 9 stages (three on the leaf
-of ``landing_step[30]`` and ``[31]``), and func setup ended at +0.4 ps at SS
-after routing, on another path. The delayed registers then reach their
-pins at up to 424.5 ps at SS, against the specification's 350 ps insertion
-limit, and set the ``core_clk`` skew (109.9 ps at SS, 80.7 ps at FF,
-against 80 ps). In run r13 ``landing_step[30]`` reached its pin at 346.6 ps
-at SS, so any delay beyond 3.4 ps breaks the insertion limit: the useful
-skew trades the skew and ``cfg_clk`` match targets for setup on these
-paths, and adds to an insertion miss that stands without it (the eq and
-back regions' latest sinks reach 352.1 and 350.7 ps at SS in run r14). The
-stage checks neither insertion nor skew nor the leaf slew, and it stops at
-20 ps of capture slack where the setup repair works to 10 ps, so the leaf
-of ``landing_step[30]`` took a third stage at 18.0 ps. The pending list
-carries the misses, and the IQC design review the findings on this
-method.
+This is a deliberate exception to the equal stage count of section 3.4:
+the moved leaves see two stages fewer than the rest of their tree. It
+lowers their insertion, and the skew that it adds is read in the clock
+report against the 80 ps limit. In the trial on run r13's timing database
+(placement parasitics, SS), seven local gates of the derotator's front
+tree moved in one round; the ``BUFx12f`` SLVT size took the worst of the
+four failing endpoints from -25.0 ps to +11.4 ps, and a second round found
+no other leaf. The moved gates' registers then see the clock at about 299
+ps instead of 335 ps, and scan and data inputs behind them miss
+hold by up to 22.2 ps at FF before the hold repair. In run r16 the same
+seven gates moved (worst of five endpoints -27.6 to +11.7 ps at SS), and
+after routing func setup was +6.3 ps at SS with no ECO change; the moved
+registers are the earliest ``core_clk`` sinks, at 250.3 ps at SS, and set
+the skew at 78.1 ps (record of run r16).
+
+3.9 Clock routing layers
+------------------------
+
+The clock stage sizes every tree on the wire of M5 (``set_wire_rc -clock
+-layer M5``), but up to run r15 the router took clock nets on every layer
+from M2 to M7: run r14 had 84% of its clock wire on M2 and M3 (13.6 and
+19.0 mm of 38.8 mm), whose resistance per micron is about twice that of M4
+and M5 in the kit's rules (0.046 and 0.036 against 0.020 and 0.019
+ohm/um). After routing, the eq region's latest sink was 15.1 ps later than
+on placement parasitics (337.0 to 352.1 ps at SS), and the back region's
+3.5 ps (run r14).
+
+From commit d052805 the global and detailed routers take the nets that
+drive clock cells (trunk, root, level 1, level 2 and the useful-skew
+buffers) on M4 to M7 (``set_routing_layers -clock M4-M7``); the leaf nets
+from a gate or leaf buffer to its flops keep every layer, since they are
+short and end on M1 pins. In a global-route trial on run r15's shift-hold
+database, the region medians on global-route parasitics came out 20 to 31
+ps earlier with the clock layers set than without (front 384.4 to 353.8 ps,
+eq 358.3 to 338.5 ps, back 370.0 to 348.2 ps at SS) and the gates 12 to 24
+ps earlier, with setup WNS -63.2 against -66.1 ps. Global-route parasitics
+read later than the extracted ones, so these figures compare the two
+settings only. After routing, run r16 had 66% of its 39.6 mm of clock wire
+on M2 and M3 (the leaf nets) and 32% on M4 and M5; the gates arrived at
+113.8 to 115.8 ps at SS (126.0 to 136.7 ps in run r14) and the back and eq
+regions' latest sinks at 319.3 and 313.7 ps (350.7 and 352.1 ps).
 
 4. rx_clk and cfg_clk
 =====================

@@ -289,7 +289,9 @@ named.
      - trial on run r12's placement: 351.8 ps after the tree (372.3 before
        the fix); 347.2 ps after the tree and 362.0 ps after routing at SS
        (run r13); 424.5 ps after routing at the useful-skew registers of
-       IQC clocking, section 3.8 (run r14): open, listed in the pending
+       run r14; 328.4 ps after routing at SS with the clock nets on M4 to
+       M7 (run r16, IQC clocking, section 3.9): met after routing; 353.7
+       ps after the tree on placement parasitics, listed in the pending
        list
    * - CR-2
      - The skew meets 80 ps by 4.8 ps after the pad (75.2 ps at SS, 64.5 ps
@@ -425,30 +427,37 @@ parasitics, unless a corner is named).
        80.7 ps at FF against 80 ps, and the ``cfg_clk`` match at 87.3 ps
        against 40 ps. The stage checks neither insertion nor skew.
      - high
-     - Bound the delay by the insertion and skew limits, and close the
-       landing paths another way: an earlier launch leaf for
-       ``u_derotator.frequency`` where the paths into it have the slack,
-       or a pipeline stage in the RTL.
-     - clock report after the tree and after routing
-     - open, listed in the pending list
+     - The stage moves launch leaves earlier instead (IQC clocking,
+       section 3.8, commit d052805): seven local gates of the derotator,
+       whose registers' own inputs keep 150 ps of setup slack, are driven
+       from their tree's root net. No capture leaf is delayed.
+     - run r16, clock report after routing: insertion 328.4 ps, skew 78.1
+       ps at SS (56.5 ps at FF), ``cfg_clk`` match 7.4 ps; func setup +6.3
+       ps at SS
+     - fixed; the skew keeps 1.9 ps of margin, listed in the pending list
    * - UR-2
      - The stage seeks 20 ps of capture slack where the setup repair works
        to 10 ps. The leaf of ``landing_step[30]`` took a third stage at
        18.0 ps, about 26 ps more insertion after routing.
      - medium
-     - Target the repair margin and stop before a clock limit.
-     - timing stage report
-     - open
+     - The launch-side stage keeps the 20 ps target but takes the slowest
+       buffer size that reaches it, or the best size when none does, and
+       lowers insertion instead of raising it. It still has no skew bound.
+     - run r16 timing stage: no size reached 20 ps, ``BUFx12f`` SLVT kept
+       at +11.7 ps; skew 78.1 ps after routing
+     - open for the skew bound
    * - UR-3
      - The candidate rule accepts any scan flop, port registers included.
        The port register skew is 37.4 ps against 47.05 ps, less than one
        stage of room. An endpoint under a crossing bound that ignores clock
        latency gains nothing from a later clock.
      - medium
-     - Leave out port registers, endpoints other than ``core_clk`` to
-       ``core_clk`` and leaves that hold an rx or cfg capture.
-     - none yet; no such leaf was taken in run r14
-     - open
+     - The launch-side rule takes only leaves that drive scan flops whose
+       own inputs keep 150 ps of setup slack; it does not test port
+       registers by name.
+     - run r16: the seven moved gates clock derotator registers only, and
+       sign-off's port register skew passed
+     - open for the port-register test
    * - UR-4
      - A register that launches into two path groups gives two path ends,
        and the launched-slack check read the list as one path end, which
@@ -478,8 +487,9 @@ parasitics, unless a corner is named).
      - medium
      - Balance where hold binds, and derive the offsets in the flow. The
        crossing margin of section 6.3 covers the crossings meanwhile.
-     - trial on run r14's timing database (crossing margin)
-     - open; the margin is not yet routed
+     - run r15 (crossing margin routed: 4 endpoints left to the ECO round)
+       and run r16 (none)
+     - open for the offsets; the margin holds
    * - UR-7
      - The chain-head margin takes only heads still on their ``scan_in``
        buffer's net: 6 of 16. A head behind a repair buffer keeps its long

@@ -108,9 +108,16 @@ keeps the geometry at it, and the router treats spacing to it in the same
 way. The routing side instead gains free tracks from the halo, and the net
 of run r11's violation (the wire from chain 6's last flop to its scan_out
 buffer, which ran around the keep-out) no longer exists in that form, since
-the buffer now stands at its pin (section 5). In the release run r13 the
-detailed route ended with no violation, at the keep-out's edges or
-elsewhere.
+the buffer now stands at its pin (section 5). In runs r13 to r15 the detailed
+route ended with no violation, at the keep-out's edges or elsewhere. Run
+r16, whose clock nets route on M4 and above (IQC clocking, section 3.9),
+ended with one M2 spacing violation at the west edge again, between a wire
+of ``fft_data[25]`` at x 124.835 to 124.848 um, y 16.34 um and the
+obstruction, which the router did not clear in 64 passes (record of run
+r16). The halo keeps pin access away from the edge, but a wire that the
+router takes along the edge can still end there; a routing blockage on M2
+along the edges, or a grown M2 obstruction with the router's spacing to it
+checked, is the next step, not yet tried.
 
 2. Bands
 ========

@@ -22,13 +22,11 @@ The block is one flat hard macro of 279.72 x 166.32 um (46,523 um2), with
 outline was fixed at RTL freeze (IQC floorplan, section 1). The ports,
 registers and transfer rules are defined in the IQC interface specification.
 
-The block is not signed off. The figures below come from run r13, the
-release run, unless another run is named. Section 11 lists every known miss
-with its figure. Run r14, a later run of the same netlist with useful skew
-at 19 derotator registers on four leaves (IQC clocking, section 3.8), met
-setup, hold and slew but moved the ``core_clk`` latency of those registers
-to 424.5 ps at SS; its views are not the hand-off, and section 11 gives its figures
-beside run r13's.
+The block is not signed off. The figures below come from run r16, the
+release run, unless another run is named; the stages up to the clock tree
+of runs r13 to r16 are byte for byte the same, so the outline, pins and
+placement-stage figures of run r13 hold for run r16. Section 11 lists every
+known miss with its figure.
 
 2. Placement and pins
 =====================
@@ -116,19 +114,19 @@ output released on the rising edge of ``core_clk``. Its tree must be balanced
 so that the two clocks reach the block's pins within the window below. The
 clock report (``make clock-report``) derives the window from the worst setup
 and hold slack of the paths between the two domains, with ``cfg_clk`` later
-than ``core_clk`` counted positive. The figures of run r13's final database
+than ``core_clk`` counted positive. The figures of run r16's final database
 on extracted parasitics are listed below.
 
 =========  ==========  =========  ===========================================
 Corner     Earliest    Latest     Set by
 =========  ==========  =========  ===========================================
-SS         -107.6 ps   +56.6 ps   hold from ``cfg_clk`` to ``core_clk`` and
+SS         -136.4 ps   +43.9 ps   hold from ``cfg_clk`` to ``core_clk`` and
                                   from ``core_clk`` to ``cfg_clk``
-FF         -29.6 ps    +34.2 ps   hold in both directions
+FF         -56.2 ps    +21.6 ps   hold in both directions
 =========  ==========  =========  ===========================================
 
-Both corners together leave a window from 29.6 ps early to 34.2 ps late.
-The setup slacks are wide (415.6 ps at SS, 616.2 ps at FF), so the window is
+Both corners together leave a window from 56.2 ps early to 21.6 ps late.
+The setup slacks are wide (434.1 ps at SS, 633.8 ps at FF), so the window is
 set by hold alone.
 
 A skew outside this window makes those paths fail setup or hold. If
@@ -138,16 +136,16 @@ domains are asynchronous. Nothing in the block synchronizes them, so register
 copies and status reads can then be corrupted without any indication.
 
 The insertion delays of the block's own trees, measured by the clock report
-after routing on extracted parasitics, are listed below. The Liberty views
-carry them in their arcs. The specification's limit is 350 ps, which
-``core_clk`` misses at SS by 12.0 ps (section 11).
+after routing on extracted parasitics (run r16), are listed below. The
+Liberty views carry them in their arcs. The specification's limit is 350
+ps for insertion and 80 ps for skew.
 
 ==============  ==============  ==============  ==============  ==============
 Clock           Insertion, SS   Insertion, FF   Skew, SS        Skew, FF
 ==============  ==============  ==============  ==============  ==============
-``core_clk``    362.0 ps        263.4 ps        47.9 ps         55.8 ps
-``cfg_clk``     336.5 ps        218.8 ps        11.9 ps         10.8 ps
-``rx_clk``      177.8 ps        107.4 ps        10.0 ps         9.3 ps
+``core_clk``    328.4 ps        224.2 ps        78.1 ps         56.5 ps
+``cfg_clk``     335.8 ps        218.3 ps        11.9 ps         10.4 ps
+``rx_clk``      178.2 ps        106.4 ps        9.7 ps          8.0 ps
 ==============  ==============  ==============  ==============  ==============
 
 The three functional clocks must run whenever a reset is asserted, because
@@ -390,28 +388,14 @@ SoC is listed below with its figure and the run that gave it.
 ==============================  ================================================  ======
 Item                            Figure                                            Run
 ==============================  ================================================  ======
-Setup in ``func``               -25.5 ps at SS on 5 endpoints of the              r13
-                                derotator's ``landing_step``, TNS -72.7 ps;
-                                met at +0.4 ps with useful skew at those
-                                registers                                         r14
-``core_clk`` insertion          362.0 ps at SS against 350 ps;                    r13
-                                424.5 ps at SS at the useful-skew landing         r14
-                                registers, and 352.1 ps in the eq region
-``core_clk`` skew               47.9 ps at SS, 55.8 ps at FF (met);               r13
-                                109.9 ps at SS and 80.7 ps at FF against 80 ps,   r14
-                                set by the useful-skew registers
-``cfg_clk`` match               44.6 ps under ``core_clk`` at FF against the      r13
-                                clocking plan's 40 ps; 87.3 ps at SS and          r14
-                                69.9 ps at FF under the useful-skew registers;
-                                the window of section 4 still holds
-Slew                            39 pins over 320 ps at SS, worst 354.4 ps, on     r13
-                                the ``scan_en`` tree to the local gates'
-                                test enables and one enable net; none over,
-                                worst 288.6 ps at FF                              r14
-Routing and DRC                 27 corner-spacing markers in the routing check    r13
-                                and 6 M3.S.6 markers in the sampled DRC
-                                windows; 33 markers and 5 M2.S.6 and 11 M3.S.6    r14
-                                markers; all left by the ECO round's rerouting
+Routing                         1 M2 spacing violation that the detailed router   r16
+                                left at the keep-out's west edge (a wire 13 nm
+                                from the keep-out's obstruction)
+``core_clk`` skew               78.1 ps at SS against 80 ps (met, 1.9 ps of       r16
+                                margin), set by the useful skew's launch
+                                registers in the derotator
+Clock report after the tree     353.7 ps of insertion at SS on placement          r16
+                                parasitics; 328.4 ps after routing (met)
 Derate in the Liberty views     none, see section 9                               r11
 Capture mode                    not timed, not simulated
 ``scan_en``                     timed in no mode (held constant in both)

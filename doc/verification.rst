@@ -385,16 +385,27 @@ change.
 - The chain-head margin examines only heads still on their port buffer's
   net, 6 of 16 in run r14 (IQC design review, UR-7).
 - The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
-  (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps
-  and has been judged on placement parasitics only; no run has routed it.
-- The useful skew of IQC clocking, section 3.8, is chosen on placement
-  parasitics at SS only and checks no leaf slew, insertion or skew. It
-  accepts port registers and endpoints under a crossing bound, and leaves
-  the later capture clock's hold cost to the hold repairs. In run r14 it
-  moved the delayed registers past the specification's 350 ps insertion
-  limit and the ``core_clk`` skew over 80 ps; the clock report judges them
-  with every other sink, and the pending list carries the misses (IQC
-  design review, UR-1 to UR-3 and UR-8).
+  (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps,
+  not derived in the flow. Routed in run r15, it left 4 shift hold
+  endpoints at FF to the ECO round, against 55 in run r14 (record of run
+  r15).
+- The useful skew of IQC clocking, section 3.8, moves launch leaves on
+  placement parasitics at SS only. It checks the setup slack of the moved
+  registers' own inputs, but not their port timing or the port register
+  skew, and leaves the earlier launch's hold cost, scan inputs included,
+  to the hold repairs; the skew that it adds is judged only by the clock
+  report (IQC design review, UR-1 to UR-3).
+- The clock routing layer range (IQC clocking, section 3.9) holds for the
+  nets that the global router counts as non-leaf clock nets; the leaf nets
+  keep M2 to M7, and their share of the routed clock delay is not measured
+  apart.
+- The ECO round's hold swaps from SLVT to LVT have not been seen to act: on
+  run r15's block no cell of the failing hold paths was SLVT with setup
+  slack to give, so the round used delay cells (record of run r15), and no
+  test forces a swap. In the shift session a swap is bounded by its own
+  cell's functional slack (a 40 ps floor), so two swaps on one functional
+  path add up; the round's functional report after the splice is the only
+  check of their sum.
 - In CI the mutants check runs beside synthesis and the other RTL checks. A
   mutant whose proof is still open after about a minute stays a survivor, so
   a heavily loaded machine can leave survivors that a run alone would prove.
@@ -407,9 +418,12 @@ change.
   the outline apart from them.
 - The floorplan target check reports the utilization at synthesis and after
   placement but no longer fails on it, since the outline is fixed.
-- The keep-out's halo is checked at placement. Whether it removes the M2
-  spacing violation that runs r09 and r11 left at the keep-out's west edge is
-  not known until a run is routed with it (IQC floorplan, section 1.2).
+- The keep-out's halo is checked at placement and keeps cells off the
+  keep-out, but not wires. Runs r13 to r15 routed without a violation
+  there, and run r16, with its clock nets on M4 and above, left one M2
+  spacing violation at the keep-out's west edge, a wire 13 nm from the
+  obstruction (IQC floorplan, section 1.2; record of run r16). No routing
+  halo stands along the keep-out.
 - A scan port buffer beside its pin moves the long chain-end wire onto an
   inner net, which placement repair buffers on estimates. Its slew after
   routing is checked only by the sign-off command.
@@ -460,7 +474,7 @@ change.
 =========
 
 The reference model checks, the unit tests, the four-state simulation and all
-twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r13 the
+twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r16 the
 sign-off command's bench, coverage, mutants, equivalence, gate simulation
 (every test from three random starts and from all ones on the synthesized
 and final netlists), RTL match, crossings and LVS passed, and so did the

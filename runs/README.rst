@@ -31,8 +31,21 @@ r11    fc84aa6  route      10     -76.9      -603.9       +8.2    0         1   
 r12    e360e48  GRT        10     -63.7      -598.2       +4.9    0         n/a    279.7 x 166.3
 r13    6bf3731  sign-off   10     -25.5      -72.7        +5.1    0         27     279.7 x 166.3
 r14    8c17f81  sign-off   10     +0.4       0.0          +4.6    0         33     279.7 x 166.3
+r15    f64199d  sign-off   10     +4.5       0.0          +4.9    0         1      279.7 x 166.3
+r16    d052805  sign-off   10     +6.3       0.0          +6.1    0         1      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
+Run r16 is ``make signoff`` on a clean checkout of commit d052805, with the
+useful skew at the launch leaves, the clock nets that drive clock cells on
+M4 to M7 and the ECO round's new hold repair; its row gives the sign-off
+command's figures, and its DRC count is the routing check's one M2 spacing
+violation at the keep-out's west edge, which the detailed router left (no
+judged marker in the deck's sampled windows). Its ECO round changed no cell,
+and every clock target passed after routing at SS and FF (record of run
+r16). Run r15 routed commit f64199d's crossing margin from run r14's timing
+database and finished with the ECO scripts of commit d052805; its row gives
+the sign-off command's figures on that layout, and its DRC count is the one
+corner-spacing marker of the ECO round's copy (record of run r15).
 Run r10 is a set of trials on run r09's databases (shift-mode hold, power grid, ECO, tree options and the clock-net repair), with no figures of its own in this table. The ECO trial on run r11's databases, with its own record, gives the ECO round's figures on run r11's routed database; it is not a run of its own either. A trial of the shift-mode balance on run r11's databases has a record and no row. Run r11 is a clean clone built with this round's fixes; its row gives global route with estimated parasitics (record of run r11). Run r13 is the release run, ``make signoff`` on a clean checkout of commit 6bf3731; its row gives the sign-off command's figures on extracted parasitics (setup at SS, hold at FF in ``func``), and its DRC count is the routing check's 27 markers, all from the ECO round's splice, on which the deck's 6 markers in its sampled windows also lie (record of run r13). Run r14 is ``make signoff`` on a clean checkout of commit 8c17f81, with useful skew at the last setup misses, the shift balance at its routed offsets, the chain heads' hold margin and design repair at global route with ``scan_en`` free; its row gives the sign-off command's figures in the same way, and its DRC count is the routing check's 33 markers, again all from the ECO round's splice (record of run r14). The ECO routing trials on run r13's databases (the detailed router on the routed block, and a whole detailed route of the ECO database) have a record and no row. Run r12 is a clone of the main branch rebuilt from the clock stage after the clock review, with the netlist of commit 22c7c81; its row gives global route with estimated parasitics, and it was not detail-routed (record of run r12). The clock tree trials before it ran on run r11's and run r12's placements and have a record of their own. Run r09 is a clean clone signed off by ``make signoff``. Its row gives the
 sign-off command's figures on extracted parasitics: setup at SS and hold at FF
 in ``func``. In ``shift`` hold misses by 175.7 ps at SS, and the deck's
