@@ -184,17 +184,17 @@ buffer stands at the centroid of its leaves, so that the gate or multiplexer
 drives one load and the first level short wires. The levels of run r12 are
 listed below.
 
-==========  ===========  =======  =======  ==========================
-Tree        Leaf cells   Level 2  Level 1  Sinks
-==========  ===========  =======  =======  ==========================
-front       398          40       3        6,721 flops and memories
-eq          173          18       2        1,836
-back        594          60       4        10,223
-coef        37           4        1        626
-ungated     31           4        1        335
-``rx_clk``  85           9        1        740
-``cfg_clk`` 31           4        1        320
-==========  ===========  =======  =======  ==========================
+===========  ===========  =======  =======  ==========================
+Tree         Leaf cells   Level 2  Level 1  Sinks
+===========  ===========  =======  =======  ==========================
+front        398          40       3        6,721 flops and memories
+eq           173          18       2        1,836
+back         594          60       4        10,223
+coef         37           4        1        626
+ungated      31           4        1        335
+``rx_clk``   85           9        1        740
+``cfg_clk``  31           4        1        320
+===========  ===========  =======  =======  ==========================
 
 Each level of every tree is then sized, from the top, so that the pins it
 drives see the clock as close as possible to a common target in its tree,

@@ -166,8 +166,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 # taken off its level-2 buffer and driven by a buffer of its own, placed
 # beside the root buffer of its tree and driven from the root net, which
 # skips both level stages with their fanout and wire; the leaf takes its
-# fastest size (ICGx5 or BUFx6f, SLVT). Rounds repeat while
-# the endpoints stay below the target. The buffers' size is the first of
+# fastest size (ICGx5 or BUFx6f, SLVT). Rounds repeat while the endpoints
+# stay below the target. The buffers' size is the first of
 # the level sizes, slowest first, with which every failing endpoint reaches
 # skew_target, so that the leaves move no earlier than they must, or else
 # the size with the best worst slack. This lowers insertion; the skew that
@@ -198,9 +198,10 @@ proc endpoints_slack {endpoints} {
   }]]
 }
 
-# Launch leaves that may move, as a list of leaf instances
+# Launch leaves that may move, each as {leaf, its input net, its tree's root
+# buffer, its clock input}
 proc launch_leaves {endpoints} {
-  global skew_target skew_in block
+  global skew_target skew_in
   set leaves [dict create]
   foreach endpoint $endpoints {
     # Every register of the endpoint's fan-in whose worst path to it is below
