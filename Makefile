@@ -115,7 +115,7 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/shift_hold.odb flow/global_route.tcl
 	$(RUN) $(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/global_route.log
 
 detail_route: $(BUILD_DIR)/detail_route.odb
-$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl $(COMMON)
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/route_repair.tcl $(COMMON)
 	$(RUN) $(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/detail_route.log
 
 finish: $(BUILD_DIR)/final.odb

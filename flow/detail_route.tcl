@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_route.tcl : detailed route and antenna repair
+# detail_route.tcl : detailed route, antenna repair and a repair round
 # ==============================================================================
 
 source flow/common.tcl
@@ -18,6 +18,9 @@ if {$violations > 0} {
   detailed_route -output_drc $report_dir/route_drc_antenna.rpt -verbose 1
   check_antennas -report_file $report_dir/antenna_after.rpt
 }
+
+# Repair round for the violations that the router left
+source flow/route_repair.tcl
 
 global_connect
 check_supplies
