@@ -6,12 +6,16 @@
 
 # The router can end with a violation that its own passes do not clear: run
 # r16 ended with one M2 spacing at the keep-out's west edge after 64 passes.
-# The nets named in the violations that remain lose their wires, and the
+# The nets named in the violations that remain, and every other signal net
+# whose route guide passes within a micron of one, lose their wires, and the
 # router routes them again with every other wire in place. With some nets
 # already routed it runs incrementally: its first three passes route only
 # the nets without wires, and the later passes rip up only nets at a
-# violation. One round, so that the stage's time stays bounded; what the
-# round leaves stands in its report and in the sign-off routing check.
+# violation. On run r16's routed database, rerouting the violation's net
+# alone gave the same via at the same place (33 min), hence the neighbours.
+# Clock nets keep their wires. One round, so that the stage's time stays
+# bounded; what the round leaves stands in its report and in the sign-off
+# routing check.
 proc drc_report_markers {report} {
   set channel [open $report]
   set text [read $channel]
@@ -23,14 +27,51 @@ proc drc_report_markers {report} {
       lappend nets $name
     }
   }
-  return [list $markers $nets]
+  set boxes {}
+  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  if {[llength $boxes] != $markers} {
+    error "$report: [llength $boxes] boxes read for $markers violations"
+  }
+  return [list $markers $nets $boxes]
 }
 
 set last_report [expr {$violations > 0 ? "$report_dir/route_drc_antenna.rpt" : "$report_dir/route_drc.rpt"}]
-lassign [drc_report_markers $last_report] markers_before repair_nets
+lassign [drc_report_markers $last_report] markers_before repair_nets boxes
 set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set reach  [expr {round(1.0 * $dbu)}]
 set ripped 0
 set repair_start [clock seconds]
+if {[llength $boxes]} {
+  set windows [lmap box $boxes {
+    lassign $box x1 y1 x2 y2
+    list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+         [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]
+  }]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$net getWire] eq "NULL" || [$net getName] in $repair_nets} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      set hit 0
+      foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$g xMax] >= $x1 && [$g xMin] <= $x2 && [$g yMax] >= $y1 && [$g yMin] <= $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend repair_nets [$net getName]
+        break
+      }
+    }
+  }
+}
 foreach name $repair_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
