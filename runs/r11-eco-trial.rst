@@ -134,17 +134,17 @@ The routing and slack checks were run alone on the finished database
 (``finish`` and ``gds`` from ``eco.odb``), each with its own ``--out``. The
 slack check passed 39 of its 42 items, listed below for the misses and hold.
 
-====================  =========  ==============================================
-Item                  Slack      Endpoints
-====================  =========  ==============================================
-setup/func/SS         -20.6 ps   6 of 43,041, TNS -48.6 ps, worst
-                                 ``u_tracker.first_guard`` to
-                                 ``u_tracker.correlation_i[17]``
-hold/func/SS, TT, FF  +26.2, +15.1, +5.1 ps
-hold/shift/SS         +4.0 ps
-hold/shift/TT         -9.8 ps    2, ``u_rx_fifo.read_data[32]`` worst
-hold/shift/FF         -29.3 ps   11, TNS -154.3 ps
-====================  =========  ==============================================
+======================  =======================  ==============================================
+Item                    Slack                    Endpoints
+======================  =======================  ==============================================
+setup/func/SS           -20.6 ps                 6 of 43,041, TNS -48.6 ps, worst
+                                                 ``u_tracker.first_guard`` to
+                                                 ``u_tracker.correlation_i[17]``
+hold/func/SS, TT, FF    +26.2, +15.1, +5.1 ps
+hold/shift/SS           +4.0 ps
+hold/shift/TT           -9.8 ps                  2, ``u_rx_fifo.read_data[32]`` worst
+hold/shift/FF           -29.3 ps                 11, TNS -154.3 ps
+======================  =======================  ==============================================
 
 These equal the round's own report. The routing check of that first splice
 found no open, short or wire outside the die, but 110 rule markers beside

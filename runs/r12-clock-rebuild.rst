@@ -57,18 +57,18 @@ count is rounded.
 
 The stages are listed below with their results and times at 4 threads.
 
-================  ==================================================  ========  =======
-Stage             Result                                              Time      Memory
-================  ==================================================  ========  =======
-cts               997 clones, 1,349 leaf cells, levels of section 3.4   573 s    2.1 GB
-timing            setup -27.6 ps (TNS -70.2 ps, 5 endpoints), hold     1,396 s   3.0 GB
+================  ======================================================  ========  =======
+Stage             Result                                                  Time      Memory
+================  ======================================================  ========  =======
+cts               997 clones, 1,349 leaf cells, levels of section 3.4     573 s     2.1 GB
+timing            setup -27.6 ps (TNS -70.2 ps, 5 endpoints), hold        1,396 s   3.0 GB
                   +9.3 ps, 10,718 hold buffers (+4.3% area)
-shift_balance     9 cells on core_clk's scan leg, 12 on rx_clk's         147 s    2.7 GB
-shift_hold        shift hold +17.7 ps at SS, +15.0 ps at FF, func       380 s    3.1 GB
+shift_balance     9 cells on core_clk's scan leg, 12 on rx_clk's          147 s     2.7 GB
+shift_hold        shift hold +17.7 ps at SS, +15.0 ps at FF, func         380 s     3.1 GB
                   slack unchanged
-global_route      no overflow, 777,340 um; setup -63.7 ps (TNS -598.2  1,833 s   4.0 GB
+global_route      no overflow, 777,340 um; setup -63.7 ps (TNS -598.2     1,833 s   4.0 GB
                   ps), hold +4.9 ps after the stage's repairs
-================  ==================================================  ========  =======
+================  ======================================================  ========  =======
 
 Global route used M2 to M6 (40.8%, 24.8%, 14.4%, 1.8% and 5.7% of each
 layer's resources, M7 0.05%). Its setup repair took the worst endpoint from

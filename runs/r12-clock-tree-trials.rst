@@ -39,27 +39,27 @@ fanout of two near the root cost two stages that did nothing.
 The trials are listed below. Insertion and skew are over all 19,741
 ``core_clk`` sinks; the back region is the latest tree in every trial.
 
-====  ==============================================  =========  =======  ============
-Trial Structure                                       Insertion  Skew     Back region
-====  ==============================================  =========  =======  ============
-A     builder, local gates cloned to 24 flops as      486.8 ps   202.8    405.1-486.8
-      leaves, builder on the nets above only
-B     level tree, gate drives 9 first-level buffers   488.0 ps   215.7    387.0-488.0
-      (205 ps slew at the gate), LVT
-C     B with a BUFx16f root buffer at the gate        448.0 ps   157.5    346.4-448.0
-D     C with 16 second-level buffers a first-level    437.6 ps   147.5    354.7-437.6
-      buffer
-E     D with every clock cell SLVT                    371.2 ps   127.8    298.5-371.2
-F     E with leaves sized to a common arrival         371.3 ps   127.9    298.5-371.3
-G     F, 32 flops within 30 um a leaf                 375.7 ps   132.2    310.3-375.7
-H     F, root buffer at the first level's centroid    405.6 ps   160.7    318.1-405.6
-      and leaves sized by a fanout table
-I     F, leaves sized by a fanout table               396.7 ps   153.1    298.6-396.7
-J     F, every level sized to a common stage delay    370.6 ps   119.8    305.4-370.6
-      and the upper levels to a common arrival
-K     F, each level stepped one size a pass to a      399.4 ps   155.9    304.7-399.4
-      common arrival over all its cells
-====  ==============================================  =========  =======  ============
+=====  ==============================================  =========  =======  ============
+Trial  Structure                                       Insertion  Skew     Back region
+=====  ==============================================  =========  =======  ============
+A      builder, local gates cloned to 24 flops as      486.8 ps   202.8    405.1-486.8
+       leaves, builder on the nets above only
+B      level tree, gate drives 9 first-level buffers   488.0 ps   215.7    387.0-488.0
+       (205 ps slew at the gate), LVT
+C      B with a BUFx16f root buffer at the gate        448.0 ps   157.5    346.4-448.0
+D      C with 16 second-level buffers a first-level    437.6 ps   147.5    354.7-437.6
+       buffer
+E      D with every clock cell SLVT                    371.2 ps   127.8    298.5-371.2
+F      E with leaves sized to a common arrival         371.3 ps   127.9    298.5-371.3
+G      F, 32 flops within 30 um a leaf                 375.7 ps   132.2    310.3-375.7
+H      F, root buffer at the first level's centroid    405.6 ps   160.7    318.1-405.6
+       and leaves sized by a fanout table
+I      F, leaves sized by a fanout table               396.7 ps   153.1    298.6-396.7
+J      F, every level sized to a common stage delay    370.6 ps   119.8    305.4-370.6
+       and the upper levels to a common arrival
+K      F, each level stepped one size a pass to a      399.4 ps   155.9    304.7-399.4
+       common arrival over all its cells
+=====  ==============================================  =========  =======  ============
 
 Trial F is the structure built. Trial J was 8 ps better in skew at twice the
 stage time, and its sizing rested on the fault of section 3. Trial K
