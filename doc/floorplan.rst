@@ -103,21 +103,32 @@ halo and a halo without its blockage. In a placement trial on run r11's
 netlist no cell stood in the halo, and the placed utilization was 57.5%, as
 in run r11.
 
-The obstruction itself is not grown. A grown obstruction moves the edge and
-keeps the geometry at it, and the router treats spacing to it in the same
-way. The routing side instead gains free tracks from the halo, and the net
-of run r11's violation (the wire from chain 6's last flop to its scan_out
-buffer, which ran around the keep-out) no longer exists in that form, since
-the buffer now stands at its pin (section 5). In runs r13 to r15 the detailed
-route ended with no violation, at the keep-out's edges or elsewhere. Run
-r16, whose clock nets route on M4 and above (IQC clocking, section 3.9),
-ended with one M2 spacing violation at the west edge again, between a wire
-of ``fft_data[25]`` at x 124.835 to 124.848 um, y 16.34 um and the
-obstruction, which the router did not clear in 64 passes (record of run
-r16). The halo keeps pin access away from the edge, but a wire that the
-router takes along the edge can still end there; a routing blockage on M2
-along the edges, or a grown M2 obstruction with the router's spacing to it
-checked, is the next step, not yet tried.
+The obstruction itself is not grown for placement. The halo gives the
+routing side free tracks, and the net of run r11's violation (the wire from
+chain 6's last flop to its scan_out buffer, which ran around the keep-out)
+no longer exists in that form, since the buffer now stands at its pin
+(section 5). In runs r13 to r15 the detailed route ended with no violation,
+at the keep-out's edges or elsewhere. Run r16, whose clock nets route on M4
+and above (IQC clocking, section 3.9), ended with one M2 spacing violation
+at the west edge again, of the same form as run r11's: ``fft_data[25]``
+runs north on the M3 track at x 124.821 um, 0.027 um inside the edge, and
+its M2-to-M3 via at y 16.353 um has an M2 landing that ends 0.013 um from
+the obstruction. The router did not clear it in 64 passes (record of run
+r16), and rerouting the net alone, with every other wire held, gave the same
+via at the same place (trial on run r16's routed database, record of run
+r17).
+
+The detailed-route stage therefore puts an M2 obstruction one M2 spacing
+wide (0.018 um) along the keep-out's west and east edges, from the die edge
+to 0.018 um above the keep-out's top. A via on the track 0.027 um inside an
+edge would overlap it, and an M2 landing that clears it clears the keep-out
+by 0.036 um; M3 wires keep that track, and no cell, pin or power shape lies
+in the bands. The bands are router-only: global placement and global
+routing see the keep-out as before, so the stages up to global route are
+unchanged. On run r16's global-route database the stage with the bands
+ended with no violation after 8 passes (trial, record of run r17). Should a
+violation remain, the stage's repair round reroutes the nets named in it
+and every signal net whose guide passes within 1 um, with the rest held.
 
 2. Bands
 ========
@@ -360,7 +371,8 @@ Signal routing is limited to M1 to M7, and M7 is the specification's top
 signal layer. The flow's settings give the router M2 to M7, and M1 carries
 only the cells' own wires and the rails. M8 and M9 carry power only. Run
 r11 routed on M2 to M7 with one M2 spacing violation, at the keep-out's west
-edge (record of run r11).
+edge (record of run r11), run r16 with one of the same form, and run r17,
+with the M2 bands of section 1.2, with none (records of runs r16 and r17).
 
 Static IR drop must stay within 3% of the supply on each rail, that is
 21 mV at the 0.7 V typical corner of the power analysis. The analysis takes

@@ -22,11 +22,12 @@ The block is one flat hard macro of 279.72 x 166.32 um (46,523 um2), with
 outline was fixed at RTL freeze (IQC floorplan, section 1). The ports,
 registers and transfer rules are defined in the IQC interface specification.
 
-The block is not signed off. The figures below come from run r16, the
-release run, unless another run is named; the stages up to the clock tree
-of runs r13 to r16 are byte for byte the same, so the outline, pins and
-placement-stage figures of run r13 hold for run r16. Section 11 lists every
-known miss with its figure.
+The block is signed off: run r17, the release run, ended ``SIGNOFF PASS``.
+The figures below come from run r17 unless another run is named; the
+stages up to the clock tree of runs r13 to r17 are byte for byte the same,
+so the outline, pins and placement-stage figures of run r13 hold for run
+r17, and run r17's timing and clock figures equal run r16's to 0.1 ps.
+Section 11 lists every open item with its figure.
 
 2. Placement and pins
 =====================
@@ -114,7 +115,7 @@ output released on the rising edge of ``core_clk``. Its tree must be balanced
 so that the two clocks reach the block's pins within the window below. The
 clock report (``make clock-report``) derives the window from the worst setup
 and hold slack of the paths between the two domains, with ``cfg_clk`` later
-than ``core_clk`` counted positive. The figures of run r16's final database
+than ``core_clk`` counted positive. The figures of run r17's final database
 on extracted parasitics are listed below.
 
 =========  ==========  =========  ===========================================
@@ -126,7 +127,7 @@ FF         -56.2 ps    +21.6 ps   hold in both directions
 =========  ==========  =========  ===========================================
 
 Both corners together leave a window from 56.2 ps early to 21.6 ps late.
-The setup slacks are wide (434.1 ps at SS, 633.8 ps at FF), so the window is
+The setup slacks are wide (434.1 ps at SS, 633.9 ps at FF), so the window is
 set by hold alone.
 
 A skew outside this window makes those paths fail setup or hold. If
@@ -136,14 +137,14 @@ domains are asynchronous. Nothing in the block synchronizes them, so register
 copies and status reads can then be corrupted without any indication.
 
 The insertion delays of the block's own trees, measured by the clock report
-after routing on extracted parasitics (run r16), are listed below. The
+after routing on extracted parasitics (run r17), are listed below. The
 Liberty views carry them in their arcs. The specification's limit is 350
 ps for insertion and 80 ps for skew.
 
 ==============  ==============  ==============  ==============  ==============
 Clock           Insertion, SS   Insertion, FF   Skew, SS        Skew, FF
 ==============  ==============  ==============  ==============  ==============
-``core_clk``    328.4 ps        224.2 ps        78.1 ps         56.5 ps
+``core_clk``    328.3 ps        224.2 ps        78.1 ps         56.5 ps
 ``cfg_clk``     335.8 ps        218.3 ps        11.9 ps         10.4 ps
 ``rx_clk``      178.2 ps        106.4 ps        9.7 ps          8.0 ps
 ==============  ==============  ==============  ==============  ==============
@@ -382,20 +383,17 @@ raises no interrupt, so the SoC polls them.
 11. Limitations and open items
 ==============================
 
-The block is not signed off. Every known miss and open item that reaches the
-SoC is listed below with its figure and the run that gave it.
+The block is signed off (run r17). Every known miss and open item that
+reaches the SoC is listed below with its figure and the run that gave it.
 
 ==============================  ================================================  ======
 Item                            Figure                                            Run
 ==============================  ================================================  ======
-Routing                         1 M2 spacing violation that the detailed router   r16
-                                left at the keep-out's west edge (a wire 13 nm
-                                from the keep-out's obstruction)
-``core_clk`` skew               78.1 ps at SS against 80 ps (met, 1.9 ps of       r16
+``core_clk`` skew               78.1 ps at SS against 80 ps (met, 1.9 ps of       r17
                                 margin), set by the useful skew's launch
                                 registers in the derotator
-Clock report after the tree     353.7 ps of insertion at SS on placement          r16
-                                parasitics; 328.4 ps after routing (met)
+Clock report after the tree     353.7 ps of insertion at SS on placement          r17
+                                parasitics; 328.3 ps after routing (met)
 Derate in the Liberty views     none, see section 9                               r11
 Capture mode                    not timed, not simulated
 ``scan_en``                     timed in no mode (held constant in both)

@@ -419,11 +419,13 @@ change.
 - The floorplan target check reports the utilization at synthesis and after
   placement but no longer fails on it, since the outline is fixed.
 - The keep-out's halo is checked at placement and keeps cells off the
-  keep-out, but not wires. Runs r13 to r15 routed without a violation
-  there, and run r16, with its clock nets on M4 and above, left one M2
-  spacing violation at the keep-out's west edge, a wire 13 nm from the
-  obstruction (IQC floorplan, section 1.2; record of run r16). No routing
-  halo stands along the keep-out.
+  keep-out, but not wires. Run r16, with its clock nets on M4 and above,
+  left one M2 spacing violation at the keep-out's west edge, a via landing
+  13 nm from the obstruction. The detailed-route stage now puts an M2 band
+  one spacing wide along the keep-out's west and east edges, and run r17
+  routed without a violation (IQC floorplan, section 1.2; record of run
+  r17). No check of the project's own tests the bands; the sign-off routing
+  check judges the routed result.
 - A scan port buffer beside its pin moves the long chain-end wire onto an
   inner net, which placement repair buffers on estimates. Its slew after
   routing is checked only by the sign-off command.
@@ -474,7 +476,7 @@ change.
 =========
 
 The reference model checks, the unit tests, the four-state simulation and all
-twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r16 the
+twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r17 the
 sign-off command's bench, coverage, mutants, equivalence, gate simulation
 (every test from three random starts and from all ones on the synthesized
 and final netlists), RTL match, crossings and LVS passed, and so did the

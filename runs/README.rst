@@ -33,9 +33,16 @@ r13    6bf3731  sign-off   10     -25.5      -72.7        +5.1    0         27  
 r14    8c17f81  sign-off   10     +0.4       0.0          +4.6    0         33     279.7 x 166.3
 r15    f64199d  sign-off   10     +4.5       0.0          +4.9    0         1      279.7 x 166.3
 r16    d052805  sign-off   10     +6.3       0.0          +6.1    0         1      279.7 x 166.3
+r17    9609651  sign-off   10     +6.3       0.0          +6.1    0         0      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
-Run r16 is ``make signoff`` on a clean checkout of commit d052805, with the
+Run r17 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 9609651, whose detailed-route stage keeps M2 one spacing off the
+keep-out's side edges and ends with a repair round; it ended ``SIGNOFF
+PASS`` with 28 checks passed, its DRC count is the routing check's (no
+violation), and its other figures equal run r16's to 0.1 ps. Its record also
+gives the two routing trials on run r16's databases that chose the change
+(record of run r17). Run r16 is ``make signoff`` on a clean checkout of commit d052805, with the
 useful skew at the launch leaves, the clock nets that drive clock cells on
 M4 to M7 and the ECO round's new hold repair; its row gives the sign-off
 command's figures, and its DRC count is the routing check's one M2 spacing
