@@ -148,7 +148,10 @@ These are run r16's figures to 0.1 ps. The clock report after the tree, on
 placement parasitics with the M5 wire estimate, again reads 353.7 ps of
 ``core_clk`` insertion at SS at ``u_fft.g_stage[1]``'s multiplier
 (``runs/r17-clock-tree-SS.txt``) and fails; at FF it passes (239.8 ps,
-skew 55.0 ps). The ``core_clk`` skew after routing keeps 1.9 ps of margin
+skew 55.0 ps). Of the 25.4 ps between that estimate and the routed tree,
+about 15 ps lie in the trunk: the regional gates read 127.1 to 131.4 ps
+after the tree and 113.7 to 115.8 ps after routing at SS. The ``core_clk``
+skew after routing keeps 1.9 ps of margin
 at SS. Both stay in the pending list.
 
 The scan shift simulation passed on the final database (16 chains, 20,761
