@@ -2,7 +2,7 @@
 # route_repair.tcl : reroute the nets of the router's remaining violations
 # ==============================================================================
 # Sourced by detail_route.tcl once the router and the antenna repair are
-# done, with $violations the antenna check's count.
+# done, with $block the design and $violations the antenna check's count.
 
 # The router can end with a violation that its own passes do not clear: run
 # r16 ended with one M2 spacing at the keep-out's west edge after 64 passes.
@@ -13,7 +13,7 @@
 # the nets without wires, and the later passes rip up only nets at a
 # violation. On run r16's routed database, rerouting the violation's net
 # alone gave the same via at the same place (33 min), hence the neighbours.
-# Clock nets keep their wires. One round, so that the stage's time stays
+# Clock nets near a violation keep their wires. One round, so that the stage's time stays
 # bounded; what the round leaves stands in its report and in the sign-off
 # routing check.
 proc drc_report_markers {report} {
@@ -39,7 +39,6 @@ proc drc_report_markers {report} {
 
 set last_report [expr {$violations > 0 ? "$report_dir/route_drc_antenna.rpt" : "$report_dir/route_drc.rpt"}]
 lassign [drc_report_markers $last_report] markers_before repair_nets boxes
-set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set reach  [expr {round(1.0 * $dbu)}]
 set ripped 0

@@ -85,7 +85,9 @@ finish, gds       37 s        1.4 GB
 
 The stages ran beside the second trial until global route, which slowed
 them against run r16. The detailed route repeated the trial on run r16's
-global-route database pass for pass.
+global-route database pass for pass. After the run, ``flow/route_repair.tcl`` lost a
+second lookup of the design, which ``flow/detail_route.tcl`` already holds,
+and one comment was corrected; the stage behaves as in the run.
 
 The whole ``make signoff`` took 3 h 0 min, to 09:54 UTC; the ``make``
 target ends with an error, since the project's clock report after the tree
