@@ -151,6 +151,76 @@ proc check_constraints {mode} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chain heads and port registers
+# ------------------------------------------------------------------------------
+
+# The scan input (SI) pin at the head of each chain, found from its scan_in
+# port through the buffers and delay cells ahead of it. Every chain must have
+# one, reached through single loads, or the stage stops.
+proc chain_heads {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set heads {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port  "scan_in\[$chain\]"
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "chain heads: no net on $port"
+    }
+    set net  [$bterm getNet]
+    set head ""
+    for {set depth 0} {$head eq ""} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "chain heads: $port reaches [$net getName] with [llength $loads] loads, expected one"
+      }
+      set iterm  [lindex $loads 0]
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set head "[$inst getName]/SI"
+      } elseif {[regexp {^(BUF|HB)} $master] && $depth < 16} {
+        set net [[$inst findITerm Y] getNet]
+      } else {
+        error "chain heads: $port reaches [$inst getName] ($master) ahead of a scan input"
+      }
+    }
+    lappend heads $head
+  }
+  return $heads
+}
+
+# Registers on port paths in the loaded mode: those that a data input port
+# reaches and those that reach an output port, by instance name. Sign-off
+# holds their clock arrival to the port register skew.
+proc port_registers {} {
+  set clock_ports {core_clk rx_clk cfg_clk scan_clk}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] {}
+    }
+  }
+  if {![dict size $registers]} {
+    error "port registers: no register on a port path"
+  }
+  return $registers
+}
+
+# ------------------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------------------
 

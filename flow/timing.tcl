@@ -173,7 +173,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 # the size with the best worst slack. This lowers insertion; the skew that
 # it adds is read in the clock report against the limit. A leaf moves only
 # if it drives scan flops alone and every data input of every sink keeps
-# skew_in of setup slack. The hold repair below sees the earlier launch.
+# skew_in of setup slack, and none is a register on a port path, whose clock
+# sign-off holds to the port register skew (IQC design review, UR-3). The
+# hold repair below sees the earlier launch.
 set skew_target 20.0               ;# ps of setup slack sought at SS
 set skew_in     150.0              ;# ps of setup slack every sink's inputs must keep
 set skew_rounds 3
@@ -249,9 +251,18 @@ proc launch_leaves {endpoints} {
     }
     set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
     # Sinks are read through the timer, whose names match the netlist's.
+    set sinks [get_pins -of_objects [get_nets [escape [[[$leaf findITerm $output] getNet] getName]]] \
+                 -filter "direction == input"]
+    set port_sinks [lmap sink $sinks {
+      set cell_name [get_full_name [get_cells -of_objects $sink]]
+      expr {[dict exists $::port_regs $cell_name] ? $cell_name : [continue]}
+    }]
+    if {[llength $port_sinks]} {
+      puts "useful skew: $name left, it clocks [llength $port_sinks] port registers, first [lindex $port_sinks 0]"
+      continue
+    }
     set worst 1e6
-    foreach sink [get_pins -of_objects [get_nets [escape [[[$leaf findITerm $output] getNet] getName]]] \
-                    -filter "direction == input"] {
+    foreach sink $sinks {
       set cell [get_cells -of_objects $sink]
       if {![string match SDFH* [get_property $cell ref_name]]} {
         set worst -1e6
@@ -276,6 +287,8 @@ proc launch_leaves {endpoints} {
   return $usable
 }
 
+set port_regs [port_registers]
+puts "useful skew: [dict size $port_regs] registers on port paths"
 set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
                                 -endpoint_path_count 1] {
   get_full_name [$path_end pin]
