@@ -81,7 +81,7 @@ $(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/reports/place_timing.txt flow/image
 # Clock tree, route and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts timing shift_balance shift_hold shift-guard-fault global_route detail_route finish gds
+.PHONY: cts timing shift_balance shift_hold shift-guard-fault chain-heads-fault global_route detail_route finish gds
 
 cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(COMMON)
@@ -109,6 +109,10 @@ $(BUILD_DIR)/shift_hold.odb: $(BUILD_DIR)/shift_balance.odb flow/shift_guard.tcl
 # The slack check must fail with two delay cells on the worst functional path.
 shift-guard-fault: $(BUILD_DIR)/shift_hold.odb
 	sh tests/faults/slowed_path.sh
+
+# The chain-head search must stop on a second load on a scan input's net.
+chain-heads-fault: $(BUILD_DIR)/shift_balance.odb
+	sh tests/faults/forked_scan_in.sh
 
 global_route: $(BUILD_DIR)/global_route.odb
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/shift_hold.odb flow/global_route.tcl $(FUNC_SDC) $(COMMON)
