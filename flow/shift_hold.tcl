@@ -120,19 +120,23 @@ legalize_new $existing
 guard $guarded 0
 
 # ------------------------------------------------------------------------------
-# Chain heads
+# Chain heads on a scan input's own buffer
 # ------------------------------------------------------------------------------
 
-# A chain head has the whole wire from its scan_in pin in its hold path, and
-# the placement estimate of such a wire was far too slow: on run r13 the head
-# of chain 7 (u_eq_column.u_reorder.fetch2_bank) had 36.3 ps here and -22.7
-# ps after detailed route, its wire falling from 57.6 to 21.2 ps, and another
-# head lost 37.6 ps. Every chain's head, found from its scan_in port through
-# the port buffer and any repair or hold buffers (chain_heads), therefore
-# gets delay cells on its scan input up to head_margin of hold slack, the
-# worst of SS and FF, where FF binds. A head behind a repair buffer keeps a
-# long wire too (IQC design review, UR-7). The shift paths have some 2 ns of
-# setup slack.
+# A chain head whose scan input hangs on the scan_in port buffer's net has
+# the whole wire from the pin to the flop in its hold path, and the
+# placement estimate of such a wire was far too slow: on run r13 the head of
+# chain 7 (u_eq_column.u_reorder.fetch2_bank) had 36.3 ps here and -22.7 ps
+# after detailed route, its wire falling from 57.6 to 21.2 ps, and another
+# head lost 37.6 ps. These heads therefore get delay cells on their scan
+# input up to head_margin. The shift paths have some 2 ns of setup slack.
+# Every chain's head, found from its scan_in port (chain_heads, which stops
+# the stage if a chain has no head or its path forks), is reported after
+# them. Padding the heads behind repair or hold buffers as well (run r18,
+# 18 cells) left every head at 64.0 ps or more at FF after routing, but the
+# routing that followed took the core_clk skew to 81.6 ps at SS, so only
+# the heads on their port buffer's net are padded until the skew has a
+# margin (IQC design review, UR-2 and UR-7).
 set head_margin 75.0
 set head_cell   HB4xp67_ASAP7_75t_L
 
@@ -152,16 +156,29 @@ proc delay_input {pin cell margin prefix} {
 proc pin_instance {name} {
   return [string range $name 0 [expr {[string last / $name] - 1}]]
 }
-set heads [lmap name [chain_heads] {get_pins $name}]
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match scan_in_buffer_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend heads [get_pins "[[$iterm getInst] getName]/SI"]
+    }
+  }
+}
 set existing [instance_names]
 foreach pin $heads {
-  set before [get_property $pin slack_min]
-  set count  [delay_input $pin $head_cell $head_margin shift_head]
-  puts [format "shift_hold: chain head %s, hold slack %.1f ps, %d delay cells, %.1f ps after" \
-          [get_full_name $pin] $before $count [get_property $pin slack_min]]
+  set count [delay_input $pin $head_cell $head_margin shift_head]
+  puts [format "shift_hold: chain head %s, %d delay cells, hold slack %.1f ps" [get_full_name $pin] $count \
+          [get_property $pin slack_min]]
 }
-puts "shift_hold: [llength $heads] chain heads, $delay_count(shift_head) delay cells"
+puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $delay_count(shift_head) delay cells"
 legalize_new $existing
+foreach name [chain_heads] {
+  puts [format "shift_hold: chain head %s, hold slack %.1f ps after the margin" $name \
+          [get_property [get_pins $name] slack_min]]
+}
 
 # ------------------------------------------------------------------------------
 # Crossings into core_clk
