@@ -248,7 +248,15 @@ clock nets on M4 and above took 10 to 21 ps off the gates and up to 38 ps
 off the regions' latest sinks, and its skew is set by the useful skew's
 launch registers, 1.9 ps under the limit at SS. Run r16's clock report after
 the tree reads 353.7 ps of insertion at SS on placement parasitics, later
-than the routed tree (record of run r16).
+than the routed tree (record of run r16). On run r17's databases, 14.3 ps
+of the 27.4 ps gap at that sink lie in the trunk, whose double spacing the
+estimate does not know (0.109 fF/um extracted against 0.172 fF/um
+estimated), and 13.1 ps in the front tree; the seven useful-skew buffers on
+the front root net delay every front sink by about 7 ps. Larger trunk
+cells, smaller leaf clusters and level-2 sizing for the latest leaf made
+the figure no better; a feed buffer for the useful-skew buffers took it to
+347.3 ps but 2.7 ps off the landing registers' setup slack, and was not
+adopted (record of the clock estimate trials on run r17).
 
 Before the pad the skew is set by the ungated tree, which the pad brings to
 the back tree's median. What remains is the spread within the back tree.
@@ -324,14 +332,20 @@ its setup repair and before its hold repair (``flow/timing.tcl``). For each
 endpoint that still fails at SS on placement parasitics, every scan flop of
 its fan-in whose worst path to it has under 20 ps of slack names its leaf
 cell (a local gate or a leaf buffer). A leaf moves if it drives scan flops
-alone and every data input of those flops keeps 150 ps of setup slack. A
-moved leaf is taken off its level-2 buffer and driven by a buffer of its
-own, placed beside its tree's root buffer and driven from the root net, so
-that the leaf skips both level stages with their fanout and wire; the leaf
-takes its fastest size (``ICGx5`` SLVT). The buffers' size is the first of
-the level sizes, slowest first, with which every failing endpoint reaches
-20 ps, or else the size with the best worst slack, so that the leaves move
-no earlier than they must. Rounds repeat, up to three, while the endpoints
+alone, every data input of those flops keeps 150 ps of setup slack and
+none of them is a register on a port path (one that a data input port
+reaches or that reaches an output port, found by the timer in ``func``),
+whose clock sign-off holds to the port register skew (IQC design review,
+UR-3). A moved leaf is taken off its level-2 buffer and driven by a buffer
+of its own, placed beside its tree's root buffer and driven from the root
+net, so that the leaf skips both level stages with their fanout and wire;
+the leaf takes its fastest size (``ICGx5`` SLVT). The buffers' size is the
+first of the level sizes, slowest first, with which every failing endpoint
+reaches 20 ps, or else the size with the best worst slack, so that the
+leaves move no earlier than they must. The rule for port registers came
+after run r17 and changes nothing on its placement: none of the seven
+moved leaves clocks one, while 36 local gates do, and run r18's timing
+database, built with the rule, is byte for byte run r17's. Rounds repeat, up to three, while the endpoints
 stay under 20 ps. The setup repair runs again after it, and the hold repair
 then sees the earlier launch.
 
@@ -613,11 +627,18 @@ head of chain 7 (``u_eq_column.u_reorder.fetch2_bank``) had 36.3 ps of hold
 slack at SS on placement parasitics and -22.7 ps after routing in run r13,
 its wire falling from 57.6 to 21.2 ps, and another head lost 37.6 ps.
 After both passes, each such head gets ``HB4xp67`` delay cells on its scan
-input until its hold slack reaches 75 ps; the shift paths have about 2 ns
-of setup slack. In the trial on run r13's timing database, 6 of the 16
-heads, those still on their port buffer's net, took 8 cells, and shift
-hold ended at +22.3 ps at SS and +15.0 ps at FF. The other 10 heads sit
-behind repair buffers and are not examined.
+input until its hold slack reaches 75 ps, the worst of SS and FF; the
+shift paths have about 2 ns of setup slack. In run r17, 5 of the 16 heads
+were on their port buffer's net and took 7 cells. The stage then reports
+every chain's head, found from its ``scan_in`` port through the port buffer
+and any repair or hold buffers (``chain_heads`` in ``flow/common.tcl``,
+which stops the stage if a chain has no head or its path forks). The other
+eleven heads of run r17 had 25.8 to 59.6 ps at FF after the stage and 25.4
+to 77.2 ps after routing (record of the clock estimate trials on run r17).
+Run r18 padded all 16 (18 cells) and left every head at 64.0 ps or more at
+FF after routing, but its routing took the ``core_clk`` skew to 81.6 ps at
+SS, so that rule waits for a skew margin in the useful skew (IQC design
+review, UR-2 and UR-7; record of run r18).
 
 The balance matches SS medians, and at FF the ``core_clk`` trunk and
 front tree gained more from routing than their estimate showed. In run r14

@@ -444,7 +444,12 @@ parasitics, unless a corner is named).
        buffer size that reaches it, or the best size when none does, and
        lowers insertion instead of raising it. It still has no skew bound.
      - run r16 timing stage: no size reached 20 ps, ``BUFx12f`` SLVT kept
-       at +11.7 ps; skew 78.1 ps after routing
+       at +11.7 ps; skew 78.1 ps after routing. On run r17's timing
+       database the next size, ``BUFx16f`` SLVT, reads 76.0 ps of skew
+       after the tree against 78.3 ps, for 1.6 ps less landing slack
+       (record of the clock estimate trials on run r17). Run r18, whose
+       only layout change was 18 cells at the chain heads, routed to 81.6
+       ps of skew at SS (record of run r18)
      - open for the skew bound
    * - UR-3
      - The candidate rule accepts any scan flop, port registers included.
@@ -453,11 +458,17 @@ parasitics, unless a corner is named).
        latency gains nothing from a later clock.
      - medium
      - The launch-side rule takes only leaves that drive scan flops whose
-       own inputs keep 150 ps of setup slack; it does not test port
-       registers by name.
+       own inputs keep 150 ps of setup slack, and from commit 72138c2 none
+       whose flops include a register on a port path (one that a data
+       input port reaches or that reaches an output port, found by the
+       timer in ``func``).
      - run r16: the seven moved gates clock derotator registers only, and
-       sign-off's port register skew passed
-     - open for the port-register test
+       sign-off's port register skew passed. Run r17's timing database:
+       409 registers on port paths, none behind the seven moved gates, 36
+       local gates clock some; the rule, run there against the endpoints
+       under 20 ps, left one gate that clocks chain 3's head. Run r18, with
+       the rule: the timing database byte for byte run r17's
+     - fixed
    * - UR-4
      - A register that launches into two path groups gives two path ends,
        and the launched-slack check read the list as one path end, which
@@ -496,9 +507,20 @@ parasitics, unless a corner is named).
        wire, which lost up to 59.0 ps to routing in run r13, with a 15 ps
        margin.
      - medium
-     - Find every head from the chain list and measure it at FF.
-     - none yet
-     - open; section 6.3 corrected
+     - Commit 72138c2 found every chain's head from its ``scan_in`` port
+       through the buffers ahead of it and padded all 16 up to 75 ps of
+       hold slack, the worst of SS and FF. Run r18 then failed the
+       ``core_clk`` skew after routing, so from commit f95a3ff the stage
+       pads the heads on their port buffer's net as before and reports
+       every head; the search stops the stage if a chain has no head or
+       its path forks.
+     - run r17's databases: the eleven heads left out had 25.8 to 59.6 ps
+       at FF after the stage and 25.4 to 77.2 ps routed (record of the
+       clock estimate trials on run r17). Run r18: 18 cells, every head at
+       64.0 ps or more at FF after routing, but the routing moved the
+       ``core_clk`` skew to 81.6 ps at SS (record of run r18);
+       ``chain-heads-fault``
+     - open until the useful skew keeps a skew margin (UR-2)
    * - UR-8
      - Section 3.8 called the landing leaves ungated (they lie in the front
        region), gave the placement stage delay only, and quoted hold into

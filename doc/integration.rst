@@ -391,7 +391,9 @@ Item                            Figure                                          
 ==============================  ================================================  ======
 ``core_clk`` skew               78.1 ps at SS against 80 ps (met, 1.9 ps of       r17
                                 margin), set by the useful skew's launch
-                                registers in the derotator
+                                registers in the derotator; 81.6 ps in run
+                                r18, whose routing changed only near the
+                                chain heads
 Clock report after the tree     353.7 ps of insertion at SS on placement          r17
                                 parasitics; 328.3 ps after routing (met)
 Derate in the Liberty views     none, see section 9                               r11

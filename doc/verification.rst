@@ -222,7 +222,7 @@ nothing, an unconstrained endpoint, an illegal macro and an unconnected
 supply. Each was seen failing once by hand, on an SDC port name that matches
 nothing, unconnected scan inputs, a reorder bank moved into the keep-out and
 a disconnected VDD pin. Each project check has a committed failing case, listed below. CI runs the
-first three, and the others run on the routed database.
+first three, and the others run on the databases of a full build.
 
 =========================  ==========================================  ===========================
 Check                      Planted fault                               Make target
@@ -246,6 +246,8 @@ Hand-off views             each view corrupted in turn (18 cases,      ``views-f
 Extraction of a stage      the globally routed database                ``extract-fault``
 Functional slack after     two delay cells on the worst functional     ``shift-guard-fault``
 the shift hold repair      path
+Chain-head search          a second load on ``scan_in[3]``'s net       ``chain-heads-fault``
+(shift hold stage)
 =========================  ==========================================  ===========================
 
 The view cases are listed below. Each corrupts a copy of one view and
@@ -382,8 +384,11 @@ change.
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
-- The chain-head margin examines only heads still on their port buffer's
-  net, 6 of 16 in run r14 (IQC design review, UR-7).
+- The chain-head margin pads only heads still on their port buffer's net,
+  5 of 16 in run r17; the stage reports the others (25.4 to 77.2 ps at FF
+  after routing in run r17). Padding all 16 in run r18 moved the routing
+  enough to take the ``core_clk`` skew over its limit (IQC design review,
+  UR-7; record of run r18).
 - The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
   (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps,
   not derived in the flow. Routed in run r15, it left 4 shift hold
@@ -391,10 +396,10 @@ change.
   r15).
 - The useful skew of IQC clocking, section 3.8, moves launch leaves on
   placement parasitics at SS only. It checks the setup slack of the moved
-  registers' own inputs, but not their port timing or the port register
-  skew, and leaves the earlier launch's hold cost, scan inputs included,
-  to the hold repairs; the skew that it adds is judged only by the clock
-  report (IQC design review, UR-1 to UR-3).
+  registers' own inputs and leaves registers on port paths alone, but
+  leaves the earlier launch's hold cost, scan inputs included, to the hold
+  repairs; the skew that it adds is judged only by the clock report, and
+  the stage has no skew bound (IQC design review, UR-1 to UR-3).
 - The clock routing layer range (IQC clocking, section 3.9) holds for the
   nets that the global router counts as non-leaf clock nets; the leaf nets
   keep M2 to M7, and their share of the routed clock delay is not measured

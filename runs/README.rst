@@ -34,9 +34,18 @@ r14    8c17f81  sign-off   10     +0.4       0.0          +4.6    0         33  
 r15    f64199d  sign-off   10     +4.5       0.0          +4.9    0         1      279.7 x 166.3
 r16    d052805  sign-off   10     +6.3       0.0          +6.1    0         1      279.7 x 166.3
 r17    9609651  sign-off   10     +6.3       0.0          +6.1    0         0      279.7 x 166.3
+r18    72138c2  sign-off   10     +2.6       0.0          +5.2    0         0      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
-Run r17 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+Run r18 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 72138c2, which padded every chain head in shift and added the
+useful skew's port-register rule; it ended ``SIGNOFF PASS``, but its
+``core_clk`` skew after routing was 81.6 ps at SS, over the specification's
+80 ps, so the head rule was taken back and run r17 stays the release
+(record of run r18). The trials on run r17's databases that looked for the
+cause of the clock report's figure after the tree, and chose run r18's
+rules, have a record and no row (record of the clock estimate trials on
+run r17). Run r17 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 9609651, whose detailed-route stage keeps M2 one spacing off the
 keep-out's side edges and ends with a repair round; it ended ``SIGNOFF
 PASS`` with 28 checks passed, its DRC count is the routing check's (no
