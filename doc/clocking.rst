@@ -342,12 +342,12 @@ net, so that the leaf skips both level stages with their fanout and wire;
 the leaf takes its fastest size (``ICGx5`` SLVT). The buffers' size is the
 first of the level sizes, slowest first, with which every failing endpoint
 reaches 20 ps, or else the size with the best worst slack, so that the
-leaves move no earlier than they must. The rule for port registers came
-after run r17 and changes nothing on its placement: none of the seven
+leaves move no earlier than they must. Rounds repeat, up to three, while
+the endpoints stay under 20 ps. The setup repair runs again after it, and
+the hold repair then sees the earlier launch. The rule for port registers
+came after run r17 and changes nothing on its placement: none of the seven
 moved leaves clocks one, while 36 local gates do, and run r18's timing
-database, built with the rule, is byte for byte run r17's. Rounds repeat, up to three, while the endpoints
-stay under 20 ps. The setup repair runs again after it, and the hold repair
-then sees the earlier launch.
+database, built with the rule, is byte for byte run r17's.
 
 This is a deliberate exception to the equal stage count of section 3.4:
 the moved leaves see two stages fewer than the rest of their tree. It

@@ -169,7 +169,7 @@ proc chain_heads {} {
     }
     set net  [$bterm getNet]
     set head ""
-    for {set depth 0} {$head eq ""} {incr depth} {
+    for {set depth 0} {$head eq "" && $depth < 16} {incr depth} {
       set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -184,11 +184,14 @@ proc chain_heads {} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set head "[$inst getName]/SI"
-      } elseif {[regexp {^(BUF|HB)} $master] && $depth < 16} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         set net [[$inst findITerm Y] getNet]
       } else {
         error "chain heads: $port reaches [$inst getName] ($master) ahead of a scan input"
       }
+    }
+    if {$head eq ""} {
+      error "chain heads: $port reaches no scan input within 16 cells"
     }
     lappend heads $head
   }
