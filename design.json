@@ -15,7 +15,9 @@
     "rtl/iqc_frame_data.sv",
     "rtl/iqc_ifft.sv",
     "rtl/iqc_ifft_input.sv",
+    "rtl/iqc_landing_sum.sv",
     "rtl/iqc_out_buffer.sv",
+    "rtl/iqc_phase_step.sv",
     "rtl/iqc_ram_256x128.sv",
     "rtl/iqc_regfile_128x64.sv",
     "rtl/iqc_register_copy.sv",

@@ -42,6 +42,19 @@ hierarchy -check -top $design_top
 # Coarse synthesis, flat
 synth -flatten -top $design_top -run :fine
 
+# The NCO's adders are mapped on their own. In the flat network ABC's area
+# recovery lets every path grow to the depth of the deepest multiplier, which
+# turned the landing adders into ripple chains of 25 cells.
+set own_maps {}
+foreach unit {landing_sum phase_step} {
+  set cells "t:* a:src=*iqc_${unit}.sv:* %i"
+  select -assert-min 3 {*}$cells
+  submod -name $unit {*}$cells
+  select -assert-mod-count 1 $unit
+  lappend own_maps $unit
+}
+setattr -mod -set keep_hierarchy 1 {*}$own_maps
+
 # Clock gates
 # A register written 'if (reset) ... else if (enable)' gives a flop whose reset
 # overrides its enable, which clockgate does not take. Fold the reset into the
@@ -90,6 +103,9 @@ set abc_script +[string map {" " ,} [join $abc_steps ";"]]
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints
 setundef -zero
 splitnets
+opt_clean -purge
+setattr -mod -unset keep_hierarchy {*}$own_maps
+flatten
 opt_clean -purge
 
 # Ties and pass-through buffers

@@ -48,19 +48,12 @@ module iqc_derotator #(
   logic [31:0]               landing_freq;
   logic [31:0]               landing_step;
   logic [31:0]               landing_offset;
-  logic [31:0]               head_step;
-  logic [31:0]               step_sum;
-  logic [30:0]               step_carry;
-  logic [31:0]               offset_sum;
-  logic [30:0]               offset_carry;
+  logic [31:0]               next_landing_freq;
+  logic [31:0]               next_landing_step;
+  logic [31:0]               next_landing_offset;
   logic [31:0]               phase;
+  logic [31:0]               next_phase;
   logic [31:0]               frequency;
-  logic [31:0]               word_phase;
-  logic [31:0]               word_step;
-  logic [31:0]               start_step;
-  logic [31:0]               frequency_step;
-  logic [31:0]               sample0_offset;
-  logic [31:0]               sample1_offset;
   logic [9:0]                sample_index [2];
   logic                      table_valid;
   logic                      table_first;
@@ -169,47 +162,39 @@ module iqc_derotator #(
     end
   end
 
-  // 2 (F + dF) + dP and F + dF + dP in carry-save form, one add each
-  assign frequency_step = {frequency[30:0], 1'b0};
-  assign head_step      = {queue_freq[0][30:0], 1'b0};
-  assign step_sum       = frequency_step ^ head_step ^ queue_phase[0];
-  assign step_carry     = (frequency_step[30:0] & head_step[30:0])
-                        | (queue_phase[0][30:0] & (frequency_step[30:0] | head_step[30:0]));
-  assign offset_sum     = frequency ^ queue_freq[0] ^ queue_phase[0];
-  assign offset_carry   = (frequency[30:0] & queue_freq[0][30:0])
-                        | (queue_phase[0][30:0] & (frequency[30:0] | queue_freq[0][30:0]));
+  iqc_landing_sum u_landing_sum (
+    .frequency      (frequency),
+    .head_freq      (queue_freq[0]),
+    .head_phase     (queue_phase[0]),
+    .landing_freq   (next_landing_freq),
+    .landing_step   (next_landing_step),
+    .landing_offset (next_landing_offset)
+  );
 
   always_ff @(posedge clk) begin
-    landing_freq   <= frequency + queue_freq[0];
-    landing_step   <= step_sum + {step_carry, 1'b0};
-    landing_offset <= offset_sum + {offset_carry, 1'b0};
+    landing_freq   <= next_landing_freq;
+    landing_step   <= next_landing_step;
+    landing_offset <= next_landing_offset;
   end
 
   // Phase accumulator
-  // P closes its loop through the one add below; keep it and its select in
-  // one cluster.
-  assign word_phase = word_start ? start_phase : phase;
-  assign start_step = {start_freq[30:0], 1'b0};
-
-  always_comb begin
-    if (word_start) begin
-      word_step      = start_step;
-      sample0_offset = '0;
-      sample1_offset = start_freq;
-    end else if (landing) begin
-      word_step      = landing_step;
-      sample0_offset = queue_phase[0];
-      sample1_offset = landing_offset;
-    end else begin
-      word_step      = frequency_step;
-      sample0_offset = '0;
-      sample1_offset = frequency;
-    end
-  end
+  iqc_phase_step u_phase_step (
+    .word_start     (word_start),
+    .landing        (landing),
+    .phase          (phase),
+    .frequency      (frequency),
+    .start_phase    (start_phase),
+    .start_freq     (start_freq),
+    .head_phase     (queue_phase[0]),
+    .landing_step   (landing_step),
+    .landing_offset (landing_offset),
+    .next_phase     (next_phase),
+    .sample_index   (sample_index)
+  );
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      phase <= word_phase + word_step;
+      phase <= next_phase;
     end
   end
 
@@ -220,9 +205,6 @@ module iqc_derotator #(
       frequency <= landing_freq;
     end
   end
-
-  assign sample_index[0] = 10'((word_phase + sample0_offset) >> 22);
-  assign sample_index[1] = 10'((word_phase + sample1_offset) >> 22);
 
   // Table indices
   always_ff @(posedge clk) begin

@@ -514,7 +514,8 @@ def main():
     args = parser.parse_args()
     args.build.mkdir(parents=True, exist_ok=True)
 
-    derotator_sources = [RTL / "iqc_derotator.sv", RTL / "iqc_sine_table.sv",
+    derotator_sources = [RTL / "iqc_derotator.sv", RTL / "iqc_landing_sum.sv",
+                         RTL / "iqc_phase_step.sv", RTL / "iqc_sine_table.sv",
                          BENCH / "derotator_tb.sv"]
     tracker_sources = [RTL / "iqc_tracker.sv", RTL / "iqc_cordic.sv",
                        RTL / "iqc_update_transport.sv", BENCH / "tracker_tb.sv"]
