@@ -307,7 +307,7 @@ gated-share: $(BUILD_DIR)/$(STAGE).odb | $(LOG_DIR)
 gated-share-fault: $(BUILD_DIR)/$(STAGE).odb
 	STAGE=$(STAGE) sh tests/faults/bypassed_gate.sh
 
-.PHONY: clock-report clock-report-fault slvt-share slvt-share-fault
+.PHONY: clock-report clock-report-fault clock-report-trunk-fault slvt-share slvt-share-fault
 
 # Trunk arrival, insertion delay and skew, one session per corner
 clock-report: $(BUILD_DIR)/$(STAGE).odb $(SPEF) | $(LOG_DIR)
@@ -324,6 +324,11 @@ clock-report: $(BUILD_DIR)/$(STAGE).odb $(SPEF) | $(LOG_DIR)
 clock-report-fault: $(BUILD_DIR)/$(STAGE).odb $(SPEF)
 	STAGE=$(STAGE) CORNER=$(firstword $(CORNER)) SPEF=$(SPEF) sh tests/faults/delayed_gate.sh
 	STAGE=$(STAGE) CORNER=$(firstword $(CORNER)) SPEF=$(SPEF) sh tests/faults/missing_gate.sh
+
+# The clock report after the tree must fail when no net carries the trunk's
+# rule, since the estimate then cannot give the trunk its capacitance.
+clock-report-trunk-fault: $(BUILD_DIR)/timing.odb
+	CORNER=$(firstword $(CORNER)) sh tests/faults/unruled_trunk.sh
 
 # SLVT share of the standard cells, at most 32%
 slvt-share: $(BUILD_DIR)/$(STAGE).odb

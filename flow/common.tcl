@@ -78,6 +78,36 @@ proc read_corners {{corners {SS FF}}} {
   set_wire_rc -clock -layer M5
 }
 
+# Placement estimate with the clock trunk at its rule's capacitance. The trunk
+# nets carry a double-spacing rule (clock_trunk) that the estimate does not
+# see: run r17's extraction gave 0.109 to 0.110 fF/um on them at the
+# resistance of the estimate's M5, against 0.172 fF/um estimated, which put
+# every core_clk sink 14 ps late after the tree. Returns the number of trunk
+# nets.
+set trunk_capacitance 0.109        ;# fF/um
+
+proc estimate_placement {} {
+  global trunk_capacitance
+  estimate_parasitics -placement
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk"} {
+      lappend trunk [get_nets [$net getName]]
+    }
+  }
+  if {![llength $trunk]} {
+    return 0
+  }
+  set resistance [expr {[est::wire_clk_resistance [sta::cmd_scene]] * 1e-9}]
+  set_wire_rc -clock -resistance $resistance -capacitance $trunk_capacitance
+  foreach net $trunk {
+    est::estimate_parasitic_net $net
+  }
+  set_wire_rc -clock -layer M5
+  sta::delays_invalid
+  return [llength $trunk]
+}
+
 proc open_stage {stage} {
   global build_dir num_threads
   set_thread_count $num_threads

@@ -492,7 +492,7 @@ set ::clock_tree_built 1
 read_sdc constraints/iqc_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+estimate_placement
 
 # ------------------------------------------------------------------------------
 # Level sizes
@@ -595,7 +595,7 @@ foreach level {level1 level2 leaf} {
       set sizes [size_list $inst]
       replace_cell [$inst getName] [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]
     }
-    estimate_parasitics -placement
+    estimate_placement
     foreach inst $cells {
       lassign [cell_timing $inst] input arrival slew
       dict set stage $inst [expr {min($index, [llength [size_list $inst]] - 1)}] [list [expr {$arrival - $input}] $slew]
@@ -606,7 +606,7 @@ foreach level {level1 level2 leaf} {
   foreach inst $cells {
     replace_cell [$inst getName] [lindex [size_list $inst] end]
   }
-  estimate_parasitics -placement
+  estimate_placement
   set inputs [dict create]
   foreach inst $cells {
     dict set inputs $inst [lindex [cell_timing $inst] 0]
@@ -636,7 +636,7 @@ foreach level {level1 level2 leaf} {
     puts [format "sizes %-8s %-6s target %6.1f ps, earliest %6.1f to %6.1f" $tree $level $target \
       [lindex $earliest 0] [lindex $earliest end]]
   }
-  estimate_parasitics -placement
+  estimate_placement
 }
 
 report_clock_latency -digits 1

@@ -8,7 +8,7 @@ open_stage $stage
 read_timing SS
 set ::clock_tree_built 1
 read_constraints constraints/iqc_func.sdc
-estimate_parasitics -placement
+estimate_placement
 
 set block [ord::get_db_block]
 

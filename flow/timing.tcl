@@ -11,7 +11,7 @@ read_corners
 set ::clock_tree_built 1
 read_constraints constraints/iqc_func.sdc
 set_dont_use $dont_use
-estimate_parasitics -placement
+estimate_placement
 
 # The kit's delay cells fall under the platform's *xp* bar, and hold repair
 # needs them.
@@ -131,7 +131,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_connect
   detailed_placement
-  estimate_parasitics -placement
+  estimate_placement
   dict for {tree driver} $roots {
     if {[dict get $added $tree] > 0} {
       set after [median_arrival [[output_iterm $driver] getNet]]

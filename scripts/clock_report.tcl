@@ -136,8 +136,11 @@ if {[catch {
     estimate_parasitics -global_routing
     set parasitics "global route estimate"
   } else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set trunk_nets [estimate_placement]
+    if {!$trunk_nets} {
+      error "no net carries the clock_trunk rule, so the trunk cannot be estimated at its rule"
+    }
+    set parasitics [format "placement estimate, %d trunk nets at %.3f fF/um" $trunk_nets $trunk_capacitance]
   }
   sta::find_timing
 
