@@ -228,31 +228,6 @@ proc chain_heads {} {
   return $heads
 }
 
-# Registers on port paths in the loaded mode: those that a data input port
-# reaches and those that reach an output port, by instance name. Sign-off
-# holds their clock arrival to the port register skew.
-proc port_registers {} {
-  set clock_ports {core_clk rx_clk cfg_clk scan_clk}
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend inputs $port
-    }
-  }
-  set registers [dict create]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} {
-      dict set registers [get_full_name $cell] {}
-    }
-  }
-  if {![dict size $registers]} {
-    error "port registers: no register on a port path"
-  }
-  return $registers
-}
-
 # ------------------------------------------------------------------------------
 # Supplies
 # ------------------------------------------------------------------------------
