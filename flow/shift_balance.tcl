@@ -12,7 +12,7 @@ read_constraints constraints/iqc_shift.sdc
 # With scan_en held at 1, OpenSTA passes no clock edge through a clock gate,
 # so it is left free here, as in the shift hold stage.
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+estimate_placement
 
 set block [ord::get_db_block]
 
@@ -100,12 +100,13 @@ proc measure {} {
 # Delay chains
 # ------------------------------------------------------------------------------
 
-# Every domain is brought to the latest one's SS median by a chain of the
-# trees' own buffer on its multiplexer's scan_clk input. In func that input
-# is held at 0 by test_mode, so the chains add nothing to any functional path.
+# Every domain is brought to the latest one's FF median, where shift hold
+# binds, by a chain of the trees' own buffer on its multiplexer's scan_clk
+# input. In func that input is held at 0 by test_mode, so the chains add
+# nothing to any functional path.
 set chain_cell  BUFx12f_ASAP7_75t_L
-set tolerance   10.0               ;# ps at SS, about half a chain cell
-set cell_delay  18.0               ;# first estimate, measured after each round
+set tolerance   5.0                ;# ps at FF, about half a chain cell
+set cell_delay  10.0               ;# first estimate, measured after each round
 set max_rounds  6
 
 foreach domain $domains {
@@ -132,17 +133,18 @@ proc extend_chain {domain count} {
   $scan_leg($domain) connect $net
 }
 
-# Routed offset of each domain's median against its placement estimate,
-# less core_clk's. After run r13's detailed route the rx_clk median in shift
-# came 19.8 ps and the cfg_clk median 12.3 ps earlier against core_clk's
-# than this stage's placement estimate had them (SS; 19.2 and 12.7 ps at
-# FF), which cost shift hold on the crossings into core_clk 22 to 28 ps at
-# FF and left 10 endpoints failing. Each domain is balanced at its estimate
-# plus its offset, so that the routed medians meet.
-set route_offset [dict create core_clk 0.0 rx_clk -19.8 cfg_clk -12.3]
+# Routed offset of each domain's FF median against its placement estimate,
+# less core_clk's. The estimate gives the trunk its rule's capacitance
+# (estimate_placement), which took core_clk's own error at FF from 13.2 to
+# 3.5 ps on run r17. Against the routing of run r17 the rx_clk median then came
+# 8.0 ps and the cfg_clk median 2.5 ps earlier against core_clk's than this
+# estimate (the constants of run r13 were 19.8 and 12.3 ps at SS, against
+# an estimate without the trunk's rule). Each domain is balanced at its
+# estimate plus its offset, so that the routed medians meet.
+set route_offset [dict create core_clk 0.0 rx_clk -8.0 cfg_clk -2.5]
 
 proc expected {medians domain} {
-  return [expr {[lindex [dict get $medians $domain] 0] + [dict get $::route_offset $domain]}]
+  return [expr {[lindex [dict get $medians $domain] 1] + [dict get $::route_offset $domain]}]
 }
 
 set existing [instance_names]
@@ -164,13 +166,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   global_connect
   legalize_new $existing
-  estimate_parasitics -placement
+  estimate_placement
   set previous $medians
   set medians [measure]
 
   set delays {}
   dict for {domain count} $added {
-    set step [expr {([lindex [dict get $medians $domain] 0] - [lindex [dict get $previous $domain] 0]) / $count}]
+    set step [expr {([lindex [dict get $medians $domain] 1] - [lindex [dict get $previous $domain] 1]) / $count}]
     puts [format "shift_balance: round %d, %-8s +%2d cells, %.1f ps each" $round $domain $count $step]
     lappend delays $step
   }

@@ -15,7 +15,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 # so the registers behind one would read as unclocked. scan_en is left free
 # here, so that every register is clocked by scan_clk.
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+estimate_placement
 
 set block [ord::get_db_block]
 
@@ -113,30 +113,26 @@ unset_path_exceptions -hold -to $scan_d_pins
 guard $guarded 1
 puts "shift_hold: [llength $first_guard] nets guarded for the scan inputs, [llength $guarded] for the D inputs"
 
-estimate_parasitics -placement
+estimate_placement
 set existing [instance_names]
 repair_timing -hold -hold_margin 15
 legalize_new $existing
 guard $guarded 0
 
 # ------------------------------------------------------------------------------
-# Chain heads on a scan input's own buffer
+# Chain heads
 # ------------------------------------------------------------------------------
 
-# A chain head whose scan input hangs on the scan_in port buffer's net has
-# the whole wire from the pin to the flop in its hold path, and the
-# placement estimate of such a wire was far too slow: on run r13 the head of
-# chain 7 (u_eq_column.u_reorder.fetch2_bank) had 36.3 ps here and -22.7 ps
-# after detailed route, its wire falling from 57.6 to 21.2 ps, and another
-# head lost 37.6 ps. These heads therefore get delay cells on their scan
-# input up to head_margin. The shift paths have some 2 ns of setup slack.
-# Every chain's head, found from its scan_in port (chain_heads, which stops
-# the stage if a chain has no head or its path forks), is reported after
-# them. Padding the heads behind repair or hold buffers as well (run r18,
-# 18 cells) left every head at 64.0 ps or more at FF after routing, but the
-# routing that followed took the core_clk skew to 81.6 ps at SS, so only
-# the heads on their port buffer's net are padded until the skew has a
-# margin (IQC design review, UR-2 and UR-7).
+# A chain head has the whole wire from its scan_in pin in its hold path, and
+# the placement estimate of such a wire was far too slow: on run r13 the head
+# of chain 7 (u_eq_column.u_reorder.fetch2_bank) had 36.3 ps here and -22.7
+# ps after detailed route, its wire falling from 57.6 to 21.2 ps, and another
+# head lost 37.6 ps. Every chain's head, found from its scan_in port through
+# the port buffer and any repair or hold buffers (chain_heads), therefore
+# gets delay cells on its scan input up to head_margin of hold slack, the
+# worst of SS and FF, where FF binds. A head behind a repair buffer keeps a
+# long wire too (IQC design review, UR-7). The shift paths have some 2 ns of
+# setup slack.
 set head_margin 75.0
 set head_cell   HB4xp67_ASAP7_75t_L
 
@@ -156,29 +152,16 @@ proc delay_input {pin cell margin prefix} {
 proc pin_instance {name} {
   return [string range $name 0 [expr {[string last / $name] - 1}]]
 }
-set heads {}
-foreach inst [$block getInsts] {
-  if {![string match scan_in_buffer_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend heads [get_pins "[[$iterm getInst] getName]/SI"]
-    }
-  }
-}
+set heads [lmap name [chain_heads] {get_pins $name}]
 set existing [instance_names]
 foreach pin $heads {
-  set count [delay_input $pin $head_cell $head_margin shift_head]
-  puts [format "shift_hold: chain head %s, %d delay cells, hold slack %.1f ps" [get_full_name $pin] $count \
-          [get_property $pin slack_min]]
+  set before [get_property $pin slack_min]
+  set count  [delay_input $pin $head_cell $head_margin shift_head]
+  puts [format "shift_hold: chain head %s, hold slack %.1f ps, %d delay cells, %.1f ps after" \
+          [get_full_name $pin] $before $count [get_property $pin slack_min]]
 }
-puts "shift_hold: [llength $heads] chain heads on a scan input buffer, $delay_count(shift_head) delay cells"
+puts "shift_hold: [llength $heads] chain heads, $delay_count(shift_head) delay cells"
 legalize_new $existing
-foreach name [chain_heads] {
-  puts [format "shift_hold: chain head %s, hold slack %.1f ps after the margin" $name \
-          [get_property [get_pins $name] slack_min]]
-}
 
 # ------------------------------------------------------------------------------
 # Crossings into core_clk
@@ -234,7 +217,7 @@ puts "shift_hold: $cross_ends crossing endpoints into core_clk under $cross_marg
 legalize_new $existing
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_placement
 puts $report [join [hold_rows after] \n]
 close $report
 puts [exec cat $report_dir/shift_hold.txt]
