@@ -37,45 +37,75 @@ r17    9609651  sign-off   10     +6.3       0.0          +6.1    0         0   
 r18    72138c2  sign-off   10     +2.6       0.0          +5.2    0         0      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
-Run r18 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-commit 72138c2, which padded every chain head in shift and added the
-useful skew's port-register rule; it ended ``SIGNOFF PASS``, but its
-``core_clk`` skew after routing was 81.6 ps at SS, over the specification's
-80 ps, so the head rule was taken back and run r17 stays the release
-(record of run r18). The trials on run r17's databases that looked for the
-cause of the clock report's figure after the tree, and chose run r18's
-rules, have a record and no row (record of the clock estimate trials on
-run r17). Run r17 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-commit 9609651, whose detailed-route stage keeps M2 one spacing off the
-keep-out's side edges and ends with a repair round; it ended ``SIGNOFF
-PASS`` with 28 checks passed, its DRC count is the routing check's (no
-violation), and its other figures equal run r16's to 0.1 ps. Its record also
-gives the two routing trials on run r16's databases that chose the change
-(record of run r17). Run r16 is ``make signoff`` on a clean checkout of commit d052805, with the
-useful skew at the launch leaves, the clock nets that drive clock cells on
-M4 to M7 and the ECO round's new hold repair; its row gives the sign-off
-command's figures, and its DRC count is the routing check's one M2 spacing
-violation at the keep-out's west edge, which the detailed router left (no
-judged marker in the deck's sampled windows). Its ECO round changed no cell,
-and every clock target passed after routing at SS and FF (record of run
-r16). Run r15 routed commit f64199d's crossing margin from run r14's timing
-database and finished with the ECO scripts of commit d052805; its row gives
-the sign-off command's figures on that layout, and its DRC count is the one
-corner-spacing marker of the ECO round's copy (record of run r15).
-Run r10 is a set of trials on run r09's databases (shift-mode hold, power grid, ECO, tree options and the clock-net repair), with no figures of its own in this table. The ECO trial on run r11's databases, with its own record, gives the ECO round's figures on run r11's routed database; it is not a run of its own either. A trial of the shift-mode balance on run r11's databases has a record and no row. Run r11 is a clean clone built with this round's fixes; its row gives global route with estimated parasitics (record of run r11). Run r13 is the release run, ``make signoff`` on a clean checkout of commit 6bf3731; its row gives the sign-off command's figures on extracted parasitics (setup at SS, hold at FF in ``func``), and its DRC count is the routing check's 27 markers, all from the ECO round's splice, on which the deck's 6 markers in its sampled windows also lie (record of run r13). Run r14 is ``make signoff`` on a clean checkout of commit 8c17f81, with useful skew at the last setup misses, the shift balance at its routed offsets, the chain heads' hold margin and design repair at global route with ``scan_en`` free; its row gives the sign-off command's figures in the same way, and its DRC count is the routing check's 33 markers, again all from the ECO round's splice (record of run r14). The ECO routing trials on run r13's databases (the detailed router on the routed block, and a whole detailed route of the ECO database) have a record and no row. Run r12 is a clone of the main branch rebuilt from the clock stage after the clock review, with the netlist of commit 22c7c81; its row gives global route with estimated parasitics, and it was not detail-routed (record of run r12). The clock tree trials before it ran on run r11's and run r12's placements and have a record of their own. Run r09 is a clean clone signed off by ``make signoff``. Its row gives the
-sign-off command's figures on extracted parasitics: setup at SS and hold at FF
-in ``func``. In ``shift`` hold misses by 175.7 ps at SS, and the deck's
-sample found 195 DRC markers besides the router's 10 violations (record of
-run r09). The record of the sign-off trial on run r08 gives that database's
-verdict and the fixes that followed. WNS and TNS are those of ``core_clk``. Runs r01 to r06 have ideal clocks.
-Run r07 is a set of clock tree trials on run r06's placed database, and its
-row gives the last trial after repair, which was then allowed to break setup
-while repairing hold. Run r08 is a clean clone built by make. Its row gives
-global route with estimated parasitics, hold at FF. The files beside the
-records are report excerpts of run r08: the heads of the clock report after
-the tree at SS and FF (``scripts/clock_report.tcl``) and the global route's
-congestion report. ``rx_clk`` and ``cfg_clk`` had no
-failing endpoint in any run. Run r06 repeats r05 from a clean clone with the
-four-state simulation and the gated-flop share check added to CI. Its figures
-equal r05's exactly, and 19,384 of 19,719 ``core_clk`` flops (98.30%) sit
-behind a regional gate.
+Each run has one note below, and its record holds the detail. WNS and TNS
+are those of ``core_clk``; ``rx_clk`` and ``cfg_clk`` had no failing
+endpoint in any run. Runs r01 to r06 have ideal clocks, and the other rows
+give the stage named in the table: global route with estimated parasitics,
+or the sign-off command's figures on extracted parasitics (setup at SS, hold
+at FF in ``func``), with its routing check's DRC count.
+
+r01
+   First placement at ``FFT_WIDTH`` 12 (record of run r01).
+r02
+   ``FFT_WIDTH`` 10, the width kept since (record of run r02).
+r03
+   Operand copies in the equalizer (record of run r03).
+r04
+   Reset synchronizers at the ports (record of run r04).
+r05
+   Clean clone of commit d0d721b through placement (record of run r05).
+r06
+   Repeat of run r05 from a clean clone with the four-state simulation and
+   the gated-flop share check added to CI. Its figures equal run r05's, and
+   98.30% of the ``core_clk`` flops sit behind a regional gate.
+r07
+   Clock tree trials on run r06's placement. The row gives the last trial
+   after repair, which was then allowed to break setup while repairing hold
+   (record of run r07).
+r08
+   Clean clone built by make through the whole flow, with report excerpts
+   of the clock report and the congestion report beside the record (record
+   of run r08). A sign-off trial on its database has a record and no row.
+r09
+   ``make signoff`` on a clean clone. Hold in ``shift`` missed by 175.7 ps
+   at SS, and the deck's sample found 195 DRC markers besides the router's
+   10 violations (record of run r09).
+r10
+   Trials on run r09's databases: shift hold, power grid, ECO, tree options
+   and the clock-net repair, with no figures of its own (record of run r10).
+r11
+   Clean clone with the fixes after run r09 (record of run r11). An ECO
+   trial and a shift balance trial on its databases have records and no row.
+r12
+   Rebuild from the clock stage after the clock review with the netlist of
+   commit 22c7c81, not detail-routed (record of run r12). The clock tree
+   trials before it have a record of their own.
+r13
+   Release run, ``make signoff`` on commit 6bf3731. Its 27 DRC markers all
+   come from the ECO round's splice (record of run r13). The ECO routing
+   trials on its databases have a record and no row.
+r14
+   ``make signoff`` on commit 8c17f81: useful skew at the last setup misses,
+   the shift balance at routed offsets, the chain heads' hold margin and
+   design repair at global route with ``scan_en`` free. Its 33 DRC markers
+   again come from the splice (record of run r14).
+r15
+   Commit f64199d's crossing margin routed from run r14's timing database
+   and finished with the ECO scripts of commit d052805, one corner-spacing
+   marker in the ECO copy (record of run r15).
+r16
+   ``make signoff`` on commit d052805: useful skew at the launch leaves,
+   clock nets that drive clock cells on M4 to M7 and a new hold repair in
+   the ECO round. Every clock target passed after routing, and one M2
+   spacing violation stayed at the keep-out's west edge (record of run r16).
+r17
+   Release 1.0, ``make signoff SIGNOFF_ARGS=--record`` on commit 9609651:
+   M2 bands at the keep-out and a repair round after detailed routing.
+   ``SIGNOFF PASS`` with 28 checks and no routing violation; the clock
+   report after the tree failed at 353.7 ps (record of run r17). The trials
+   on its databases that traced that figure have a record and no row.
+r18
+   ``make signoff SIGNOFF_ARGS=--record`` on commit 72138c2, with every
+   chain head padded in shift. ``SIGNOFF PASS``, but the ``core_clk`` skew
+   after routing was 81.6 ps at SS, so it was not adopted (record of run
+   r18).
