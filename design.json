@@ -7,6 +7,7 @@
     "rtl/iqc_coef_store.sv",
     "rtl/iqc_complex_multiplier.sv",
     "rtl/iqc_cordic.sv",
+    "rtl/iqc_correlation_sum.sv",
     "rtl/iqc_delay_line.sv",
     "rtl/iqc_derotator.sv",
     "rtl/iqc_eq_column.sv",

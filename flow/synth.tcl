@@ -42,11 +42,12 @@ hierarchy -check -top $design_top
 # Coarse synthesis, flat
 synth -flatten -top $design_top -run :fine
 
-# The NCO's adders are mapped on their own. In the flat network ABC's area
-# recovery lets every path grow to the depth of the deepest multiplier, which
-# turned the landing adders into ripple chains of 25 cells.
+# The NCO's adders and the guard correlation's sums are mapped on their own.
+# In the flat network ABC's area recovery lets every path grow to the
+# network's critical delay, which turned the landing adders into ripple
+# chains of 25 cells.
 set own_maps {}
-foreach unit {landing_sum phase_step} {
+foreach unit {landing_sum phase_step correlation_sum} {
   set cells "t:* a:src=*iqc_${unit}.sv:* %i"
   select -assert-min 3 {*}$cells
   submod -name $unit {*}$cells

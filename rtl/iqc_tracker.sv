@@ -36,13 +36,11 @@ module iqc_tracker #(
   logic                          last_word;
   logic [4:0]                    guard_row;
   logic [3:0]                    guard_bits;
-  logic signed [CORRELATION-1:0] term_i [4];
-  logic signed [CORRELATION-1:0] term_q [4];
-  logic [1:0]                    carry_i [2];
-  logic [1:0]                    carry_q [2];
   logic                          first_guard;
   logic signed [CORRELATION-1:0] correlation_i;
   logic signed [CORRELATION-1:0] correlation_q;
+  logic signed [CORRELATION-1:0] next_correlation_i;
+  logic signed [CORRELATION-1:0] next_correlation_q;
   logic                          correlation_done;
   logic                          flush_done;
   logic                          block_update;
@@ -84,28 +82,6 @@ module iqc_tracker #(
     guard_bits <= guard[4*guard_row +: 4];
   end
 
-  // QPSK conjugate products, each negation as an inversion and a carry
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic signed [W-1:0] data_i;
-    logic signed [W-1:0] data_q;
-    logic                negate_i;
-    logic                negate_q;
-    logic                keep_q;
-
-    assign data_i   = in_data[2*lane*W +: W];
-    assign data_q   = in_data[(2*lane+1)*W +: W];
-    assign negate_i = guard_bits[2*lane];
-    assign negate_q = guard_bits[2*lane+1];
-    assign keep_q   = ~negate_q;
-
-    assign term_i[2*lane]   = CORRELATION'(data_i) ^ {CORRELATION{negate_i}};
-    assign term_i[2*lane+1] = CORRELATION'(data_q) ^ {CORRELATION{negate_q}};
-    assign term_q[2*lane]   = CORRELATION'(data_q) ^ {CORRELATION{negate_i}};
-    assign term_q[2*lane+1] = CORRELATION'(data_i) ^ {CORRELATION{keep_q}};
-    assign carry_i[lane]    = 2'(negate_i) + 2'(negate_q);
-    assign carry_q[lane]    = 2'(negate_i) + 2'(keep_q);
-  end
-
   // Correlation
   // The first guard word of a block is word 7; its flag is set at word 6 so
   // that no compare sits in front of the accumulator.
@@ -117,14 +93,23 @@ module iqc_tracker #(
     end
   end
 
+  iqc_correlation_sum #(
+    .W           (W),
+    .CORRELATION (CORRELATION)
+  ) u_correlation_sum (
+    .in_data       (in_data),
+    .guard_bits    (guard_bits),
+    .clear         (first_guard),
+    .correlation_i (correlation_i),
+    .correlation_q (correlation_q),
+    .sum_i         (next_correlation_i),
+    .sum_q         (next_correlation_q)
+  );
+
   always_ff @(posedge clk) begin
     if (guard_word) begin
-      correlation_i <= (first_guard ? '0 : correlation_i)
-                     + term_i[0] + term_i[1] + term_i[2] + term_i[3]
-                     + CORRELATION'(carry_i[0]) + CORRELATION'(carry_i[1]);
-      correlation_q <= (first_guard ? '0 : correlation_q)
-                     + term_q[0] + term_q[1] + term_q[2] + term_q[3]
-                     + CORRELATION'(carry_q[0]) + CORRELATION'(carry_q[1]);
+      correlation_i <= next_correlation_i;
+      correlation_q <= next_correlation_q;
     end
   end
 

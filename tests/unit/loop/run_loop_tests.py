@@ -517,8 +517,9 @@ def main():
     derotator_sources = [RTL / "iqc_derotator.sv", RTL / "iqc_landing_sum.sv",
                          RTL / "iqc_phase_step.sv", RTL / "iqc_sine_table.sv",
                          BENCH / "derotator_tb.sv"]
-    tracker_sources = [RTL / "iqc_tracker.sv", RTL / "iqc_cordic.sv",
-                       RTL / "iqc_update_transport.sv", BENCH / "tracker_tb.sv"]
+    tracker_sources = [RTL / "iqc_tracker.sv", RTL / "iqc_correlation_sum.sv",
+                       RTL / "iqc_cordic.sv", RTL / "iqc_update_transport.sv",
+                       BENCH / "tracker_tb.sv"]
     cordic_sources = [RTL / "iqc_cordic.sv", BENCH / "cordic_tb.sv"]
 
     results = []
