@@ -258,6 +258,17 @@ the figure no better; a feed buffer for the useful-skew buffers took it to
 347.3 ps but 2.7 ps off the landing registers' setup slack, and was not
 adopted (record of the clock estimate trials on run r17).
 
+From commit f49ed5e every placement estimate after the tree gives the
+trunk's nets (those with the ``clock_trunk`` rule) the resistance of M5 and
+0.109 fF/um, the capacitance that run r17's extraction gave them
+(``estimate_placement`` in ``flow/common.tcl``). On run r17's timing
+database the gates then read 113.6 to 116.8 ps at SS against 113.7 to
+115.8 ps routed (77.5 to 80.3 ps against 78.1 to 79.7 ps at FF), and the
+insertion 338.3 ps against 328.3 ps routed; the rest of the gap lies in the
+trees (record of the trials before run r19, section 3). The figure is a
+calibration on one run's extraction: a change of the rule or of the
+trunk's layers needs it measured again.
+
 Before the pad the skew is set by the ungated tree, which the pad brings to
 the back tree's median. What remains is the spread within the back tree.
 Its first-level nets each drive up to 16 loads over about 40 by 50 um, so
@@ -310,59 +321,42 @@ coefficient load is in progress, while the capture flop sees ``coef_valid``,
 and while a register copy is pending. ``coef_ready`` is low whenever the coef
 gate is closed and falls one cycle before it closes.
 
-3.8 Useful skew at the launch leaves
-------------------------------------
+3.8 Landing path of the derotator
+---------------------------------
 
 After the level trees and the common pad, the last setup misses of run r13
-(-25.5 ps at SS after routing) were the derotator's landing registers. Their
-paths from ``u_derotator.frequency``, ``queue_freq`` and ``queue_phase`` run
-through 28 SLVT cells, 900 ps of the 941 ps period, and the ECO round found
-no LVT cell left on them. The registers that launch them keep 425 ps or
-more of setup slack on their own inputs (run r13's timing database).
+(-25.5 ps at SS after routing) were the derotator's landing registers,
+whose paths from ``u_derotator.frequency``, ``queue_freq`` and
+``queue_phase`` ran through 28 SLVT cells, 900 ps of the 941 ps period.
+Run r14 delayed the capture leaves, which met setup but put the landing
+registers 74.5 ps over the insertion limit (IQC design review, UR-1).
+Runs r16 to r18 moved the launch side instead: a stage after the setup
+repair drove seven local gates of the derotator from their tree's root
+net, two stages early. That met every target after routing, but its
+registers became the earliest ``core_clk`` sinks and set the skew at 78.1
+ps at SS, 1.9 ps under the limit, and it lowered every front sink by about
+7 ps through the load on the root net (record of the clock estimate trials
+on run r17).
 
-Run r14 delayed the capture leaves instead, by up to three ``BUFx4``
-stages. That met setup (+0.4 ps at SS after routing) but put the landing
-registers at 424.5 ps at SS, 74.5 ps over the specification's 350 ps
-insertion limit, and the ``core_clk`` skew at 109.9 ps: their clock pins
-were already at 346.6 ps in run r13, so no capture delay fits under the
-limit (IQC design review, UR-1).
-
-From commit d052805 the timing stage moves the launch side instead, after
-its setup repair and before its hold repair (``flow/timing.tcl``). For each
-endpoint that still fails at SS on placement parasitics, every scan flop of
-its fan-in whose worst path to it has under 20 ps of slack names its leaf
-cell (a local gate or a leaf buffer). A leaf moves if it drives scan flops
-alone, every data input of those flops keeps 150 ps of setup slack and
-none of them is a register on a port path (one that a data input port
-reaches or that reaches an output port, found by the timer in ``func``),
-whose clock sign-off holds to the port register skew (IQC design review,
-UR-3). A moved leaf is taken off its level-2 buffer and driven by a buffer
-of its own, placed beside its tree's root buffer and driven from the root
-net, so that the leaf skips both level stages with their fanout and wire;
-the leaf takes its fastest size (``ICGx5`` SLVT). The buffers' size is the
-first of the level sizes, slowest first, with which every failing endpoint
-reaches 20 ps, or else the size with the best worst slack, so that the
-leaves move no earlier than they must. Rounds repeat, up to three, while
-the endpoints stay under 20 ps. The setup repair runs again after it, and
-the hold repair then sees the earlier launch. The rule for port registers
-came after run r17 and changes nothing on its placement: none of the seven
-moved leaves clocks one, while 36 local gates do, and run r18's timing
-database, built with the rule, is byte for byte run r17's.
-
-This is a deliberate exception to the equal stage count of section 3.4:
-the moved leaves see two stages fewer than the rest of their tree. It
-lowers their insertion, and the skew that it adds is read in the clock
-report against the 80 ps limit. In the trial on run r13's timing database
-(placement parasitics, SS), seven local gates of the derotator's front
-tree moved in one round; the ``BUFx12f`` SLVT size took the worst of the
-four failing endpoints from -25.0 ps to +11.4 ps, and a second round found
-no other leaf. The moved gates' registers then see the clock at about 299
-ps instead of 335 ps, and scan and data inputs behind them miss
-hold by up to 22.2 ps at FF before the hold repair. In run r16 the same
-seven gates moved (worst of five endpoints -27.6 to +11.7 ps at SS), and
-after routing func setup was +6.3 ps at SS with no ECO change; the moved
-registers are the earliest ``core_clk`` sinks, at 250.3 ps at SS, and set
-the skew at 78.1 ps (record of run r16).
+The path itself is one carry-save step and one 32-bit add. It was deep
+because synthesis mapped the whole flat block in one ABC network, whose
+area recovery lets every path grow to the network's critical delay, and
+these adders set that delay (1,017.9 ps in ABC's model). From commit
+128bd6f the landing sums (``iqc_landing_sum``) and the NCO's phase step
+with the table indices (``iqc_phase_step``) are modules of their own, which
+the synthesis script cuts out of the flat netlist after coarse synthesis,
+maps in ABC networks of their own and flattens back. With no wire load at
+SS the landing path arrives at 666.5 ps in place of 872.5 ps, the phase
+loop at 646.9 ps in place of 810.3 ps, and the flat network's critical
+delay falls to 926.0 ps, so every other path of the block is mapped
+against it and the worst register input gains 77 ps. The guard
+correlation's seven-operand sum in the tracker had the same cause and is
+mapped on its own from commit a30f23e (``iqc_correlation_sum``, 612.0 ps in
+place of 775.7 ps; record of the trials before run r19, sections 1 and 2).
+The launch-side stage then found no endpoint to
+serve and was removed (commit 547ee14), and every leaf again sees the same
+number of stages. The timing stage repairs setup to 30 ps at SS on
+placement parasitics.
 
 3.9 Clock routing layers
 ------------------------
@@ -555,16 +549,17 @@ The stage ``shift_balance`` (``flow/shift_balance.tcl``), between ``timing``
 and ``shift_hold``, brings the three to one latency. It finds each root
 multiplexer from its clock pin, and on it the input that ``scan_clk``
 reaches. In a session with the shift SDC it traces each tree through buffers
-and clock gates to its registers and reads their median arrival at SS. Each
-domain more than 10 ps before the latest gets a chain of ``BUFx12f``, the
-trees' own buffer, between the ``scan_clk`` net and the multiplexer's scan
-input. The count is the gap over the cell delay measured in the round
-before, and rounds repeat until every domain is within 10 ps of the latest.
-A domain still outside after six rounds stops the stage. The latest domain
-gets no cell, so the chains follow whatever trees are built. In ``func``,
-``test_mode`` holds the scan input of every multiplexer at 0, so the chains
-lie on no functional path. The chain cells stand beside their multiplexer
-and are legalized with every other cell locked.
+and clock gates to its registers and reads their median arrival at FF, on
+the early derate, where shift hold binds. Each domain more than 5 ps before
+the latest gets a chain of ``BUFx12f``, the trees' own buffer, between the
+``scan_clk`` net and the multiplexer's scan input. The count is the gap
+over the cell delay measured in the round before, and rounds repeat until
+every domain is within 5 ps of the latest. A domain still outside after six
+rounds stops the stage. The latest domain gets no cell, so the chains follow
+whatever trees are built. In ``func``, ``test_mode`` holds the scan input
+of every multiplexer at 0, so the chains lie on no functional path. The
+chain cells stand beside their multiplexer and are legalized with every
+other cell locked. Up to run r18 the stage matched SS medians.
 
 The result of run r12 is listed below (placement parasitics). The SS figures
 are the latest arrivals and the FF figures the earliest, both medians over
@@ -581,16 +576,18 @@ Domain         Registers  SS before    FF before    Cells  SS after    FF after
 After detailed routing the domains no longer match as well as their
 placement estimates did. In run r13, against this stage's estimate, the
 ``rx_clk`` median came 19.8 ps and the ``cfg_clk`` median 12.3 ps earlier
-than ``core_clk``'s at SS (19.2 and 12.7 ps at FF), largely in the chains
-of short nets, whose estimated wires were slower than the routed ones. The
-crossings from ``rx_clk`` and ``cfg_clk`` registers into ``core_clk``
-registers lost 22 to 28 ps of hold at FF with them, and 10 of their
-endpoints failed after routing. The stage therefore balances each domain's
-estimate plus that offset (0, -19.8 and -12.3 ps for ``core_clk``,
-``rx_clk`` and ``cfg_clk``), so that the routed medians meet. On run r13's
-timing database this took one cell off the ``core_clk`` chain (8 cells),
-and left ``rx_clk`` 16.2 ps and ``cfg_clk`` 9.1 ps after ``core_clk`` on
-placement parasitics.
+than ``core_clk``'s at SS, which cost the crossings into ``core_clk`` 22 to
+28 ps of hold at FF, and runs r14 to r18 balanced each domain's estimate
+plus those offsets. Most of the offset was the trunk's estimate, which did
+not see its double spacing (section 3.6). With the trunk at its rule's
+capacitance in the estimate, ``core_clk``'s FF median on run r17 came
+within 3.5 ps of the routed one (13.2 ps before), and the offsets at FF
+against the routing of run r17 are -8.0 ps for ``rx_clk`` and -2.5 ps for
+``cfg_clk``. The stage balances each domain's FF estimate plus these
+offsets (record of the trials before run r19, section 4). They remain
+constants of one run: a lower clock wire capacitance for every net moved
+them the wrong way, so their cause is not the wire's capacitance per
+micron.
 
 With the domains matched, the lockup latches of section 6.1 keep their
 half-period cover as margin. In the trial on run r11's databases, with the
@@ -626,22 +623,21 @@ placement estimate of such a wire was far slower than the routed one: the
 head of chain 7 (``u_eq_column.u_reorder.fetch2_bank``) had 36.3 ps of hold
 slack at SS on placement parasitics and -22.7 ps after routing in run r13,
 its wire falling from 57.6 to 21.2 ps, and another head lost 37.6 ps.
-After both passes, each such head gets ``HB4xp67`` delay cells on its scan
-input until its hold slack reaches 75 ps, the worst of SS and FF; the
-shift paths have about 2 ns of setup slack. In run r17, 5 of the 16 heads
-were on their port buffer's net and took 7 cells. The stage then reports
-every chain's head, found from its ``scan_in`` port through the port buffer
-and any repair or hold buffers (``chain_heads`` in ``flow/common.tcl``,
-which stops the stage if a chain has no head or its path forks). The other
-eleven heads of run r17 had 25.8 to 59.6 ps at FF after the stage and 25.4
-to 77.2 ps after routing (record of the clock estimate trials on run r17).
-Run r18 padded all 16 (18 cells) and left every head at 64.0 ps or more at
-FF after routing, but its routing took the ``core_clk`` skew to 81.6 ps at
-SS, so that rule waits for a skew margin in the useful skew (IQC design
-review, UR-2 and UR-7; record of run r18).
+After both passes, every chain's head, found from its ``scan_in`` port
+through the port buffer and any repair or hold buffers (``chain_heads`` in
+``flow/common.tcl``, which stops the stage if a chain has no head or its
+path forks), gets ``HB4xp67`` delay cells on its scan input until its hold
+slack reaches 75 ps, the worst of SS and FF; the shift paths have about 2
+ns of setup slack. Up to run r17 only the heads on their port buffer's net
+were padded (5 of 16 in run r17), and the others had 25.4 to 77.2 ps at FF
+after routing. Run r18 padded all 16 (18 cells) and left every head at
+64.0 ps or more at FF after routing, but its routing took the ``core_clk``
+skew, then set by the useful skew of section 3.8, to 81.6 ps. With that
+exception gone the skew has a margin, and from commit ac37754 every head is
+padded again (IQC design review, UR-7; record of run r18).
 
-The balance matches SS medians, and at FF the ``core_clk`` trunk and
-front tree gained more from routing than their estimate showed. In run r14
+Up to run r18 the balance matched SS medians, and at FF the ``core_clk``
+trunk and front tree gained more from routing than their estimate showed. In run r14
 the crossings from ``rx_clk`` registers into ``u_rx_fifo.read_data`` lost
 about 24 ps of FF hold from this stage to detailed route (capture 16.4 ps
 later, launch 12.6 ps earlier), and 55 endpoints needed the ECO round's

@@ -165,7 +165,10 @@ repair                                        20 ps of the values before it
 
 The clock report runs after the tree on placement parasitics and on the
 final database with its extracted SPEF, one corner a session, since several
-corners in one session mix their latencies. A routed stage is never reported
+corners in one session mix their latencies. On placement parasitics the
+trunk's nets are estimated at their rule's capacitance, as in the flow
+(IQC clocking, section 3.6), and the report fails if no net carries that
+rule. A routed stage is never reported
 on estimates: without a SPEF the report fails. Each gate, the spread, the
 insertion and skew of each clock and the ``cfg_clk`` match is one row with
 its figure, limit, slack and PASS or FAIL, and the report fails when a figure
@@ -218,10 +221,12 @@ and the check fails with 3,589 asserted and 24,210 unknown samples while
 every chain still passes.
 
 The flow's own stage checks stop the build on a constraint that matches
-nothing, an unconstrained endpoint, an illegal macro and an unconnected
-supply. Each was seen failing once by hand, on an SDC port name that matches
-nothing, unconnected scan inputs, a reorder bank moved into the keep-out and
-a disconnected VDD pin. Each project check has a committed failing case, listed below. CI runs the
+nothing, an unconstrained endpoint, an illegal macro, an unconnected supply
+and a module to be mapped on its own (IQC clocking, section 3.8) of which
+synthesis finds fewer than three cells. Each was seen failing once by hand,
+on an SDC port name that matches nothing, unconnected scan inputs, a reorder
+bank moved into the keep-out, a disconnected VDD pin and the phase step's
+source file renamed. Each project check has a committed failing case, listed below. CI runs the
 first three, and the others run on the databases of a full build.
 
 =========================  ==========================================  ===========================
@@ -240,6 +245,8 @@ Memory enables in shift    every ``scan_en`` input of the memories'    ``scan-si
                            enable logic tied to its functional level
 Clock report               a delay chain ahead of the coef gate, the   ``clock-report-fault``
                            eq gate removed
+Clock report after the     no net on the trunk's rule, so the trunk    ``clock-report-trunk-fault``
+tree                       cannot be estimated at its capacitance
 SLVT share                 35% of the logic swapped to SLVT            ``slvt-share-fault``
 Hand-off views             each view corrupted in turn (18 cases,      ``views-fault``
                            listed below)
@@ -281,8 +288,11 @@ missed stands in ``signoff/pending`` with its figure.
 
 The mutant check passes its bars (28 of 30 over all modules and 19 of 20 in
 control logic, at commit 47ba0db, in run r05 at commit d0d721b and in the
-release run r13 at commit 6bf3731). Three survivors remain, the same in each
-of these runs, and no test at the ports can catch them, as listed below.
+release run r13 at commit 6bf3731). Three survivors remained, the same in
+each of these runs, and no test at the ports can catch them, as listed
+below. The draw follows the RTL, and at commit 128bd6f, with the NCO's
+adders in modules of their own, it left the first and third of these and a
+new one in the derotator's update queue, listed after the table.
 
 ================================  ============================================
 Mutant                            Reason it survives
@@ -303,6 +313,16 @@ inverted                          closes only when every back register's enable
                                   the interface specification leave it open.
 ================================  ============================================
 
+The new survivor inverts bit 29 of ``u_derotator.queue_freq`` as a queue
+slot takes the next slot's entry at a landing (``rtl/iqc_derotator.sv``,
+the shift of the update hold queue). The bench's twelve cases do not see
+it. The derotator unit test (``tests/unit/loop``, in CI's unit tests) fails
+on the same inversion in each of the three shifting slots, with 25,600,
+3,328 and 16,384 mismatches at a width of 12 for slots 0, 1 and 2. The
+likely reason is that no case of the bench lands an update while another
+waits behind it, so the shifted entry is overwritten before it is used;
+this was not traced in the bench, whose files are locked.
+
 Coverage reaches 99.24% of lines (1,972 of 1,987) and 99.18% of branches
 (1,329 of 1,340) in run r05 and again in the release run r13. The
 uncovered items are the test arm of the root clock mux (scan shift only), the
@@ -320,16 +340,6 @@ change.
 - The memory row check is off during the power-up reset, from time 0 until
   the reset pins are released, so a read and a write of one row in that
   window is not reported. Its planted fault is simulated on the RTL only.
-- The memories are held idle in ``shift`` from commit 22c7c81, an RTL change
-  after freeze, but no layout run has been built from it yet. The check
-  therefore still fails on run r11's final database, and passes only on the
-  trial database of section 5. With ``scan_en`` held at 0, run r11's final
-  netlist passes the sign-off equiv check against the synthesized netlist of
-  commit 22c7c81 and the rtl check against its RTL (85 of 65,691 compare
-  points on random cycles only). The hold adds logic ahead of each memory
-  enable pin, and on placed databases with ideal clocks at SS the worst
-  setup slack at those pins falls from 415.7 ps (run r11) to 380.6 ps (trial
-  on commit 22c7c81). Routed timing of the change is not yet known.
 - The memory enable count covers shift only. In a capture cycle the memories
   are enabled by the chain contents, as in functional mode, and their
   contents are then lost across a scan test.
@@ -378,28 +388,28 @@ change.
   timing stage and again by the global route stage, each with the case
   analysis lifted, and judged only by the sign-off electrical check (IQC
   design review, CR-10).
-- The shift balance's routed offsets (IQC clocking, section 6.2) are
-  constants measured on run r13's trees. A change of the trees or of the
-  chain cell needs them measured again; nothing in the flow checks them.
+- The shift balance's routed offsets (IQC clocking, section 6.2), -8.0 ps
+  for ``rx_clk`` and -2.5 ps for ``cfg_clk`` at FF, are constants measured
+  on run r17's routing. Their cause is not known, a change of the trees or
+  of the chain cell needs them measured again, and nothing in the flow
+  checks them (IQC design review, UR-6).
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
-- The chain-head margin pads only heads still on their port buffer's net,
-  5 of 16 in run r17; the stage reports the others (25.4 to 77.2 ps at FF
-  after routing in run r17). Padding all 16 in run r18 moved the routing
-  enough to take the ``core_clk`` skew over its limit (IQC design review,
-  UR-7; record of run r18).
 - The 40 ps FF hold margin on the crossings into ``core_clk`` in shift
   (IQC clocking, section 6.3) is sized from run r14's loss of about 24 ps,
   not derived in the flow. Routed in run r15, it left 4 shift hold
   endpoints at FF to the ECO round, against 55 in run r14 (record of run
   r15).
-- The useful skew of IQC clocking, section 3.8, moves launch leaves on
-  placement parasitics at SS only. It checks the setup slack of the moved
-  registers' own inputs and leaves registers on port paths alone, but
-  leaves the earlier launch's hold cost, scan inputs included, to the hold
-  repairs; the skew that it adds is judged only by the clock report, and
-  the stage has no skew bound (IQC design review, UR-1 to UR-3).
+- The synthesis script finds the two modules that ABC maps on its own by
+  their source file names (IQC clocking, section 3.8). It stops if either
+  has fewer than three cells, but a rename that still matches three cells,
+  or logic added to another module that needs the same treatment, is not
+  seen; only the timing stage's slack would show it.
+- The trunk's capacitance in the placement estimate, 0.109 fF/um, is
+  calibrated on run r17's extraction (IQC clocking, section 3.6). The clock
+  report after the tree and the flow's stages after the tree rest on it,
+  and a change of the trunk's rule or layers needs it measured again.
 - The clock routing layer range (IQC clocking, section 3.9) holds for the
   nets that the global router counts as non-leaf clock nets; the leaf nets
   keep M2 to M7, and their share of the routed clock delay is not measured
