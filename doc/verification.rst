@@ -290,9 +290,10 @@ The mutant check passes its bars (28 of 30 over all modules and 19 of 20 in
 control logic, at commit 47ba0db, in run r05 at commit d0d721b and in the
 release run r13 at commit 6bf3731). Three survivors remained, the same in
 each of these runs, and no test at the ports can catch them, as listed
-below. The draw follows the RTL, and at commit 128bd6f, with the NCO's
+below. The draw follows the RTL, and from commit 128bd6f, with the NCO's
 adders in modules of their own, it left the first and third of these and a
-new one in the derotator's update queue, listed after the table.
+new one in the derotator's update queue, listed after the table (the same
+at commit a30f23e).
 
 ================================  ============================================
 Mutant                            Reason it survives
