@@ -427,5 +427,5 @@ $(CI_CHECKS): ci-%: | $(LOG_DIR)
 	fi
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*_guarded_nets.txt $(BUILD_DIR)/*.spef $(BUILD_DIR)/eco_*.def \
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*_guarded_nets.txt $(BUILD_DIR)/*_head_slack.txt $(BUILD_DIR)/*.spef $(BUILD_DIR)/eco_*.def \
 	  $(BUILD_DIR)/eco_func_slack.txt $(BUILD_DIR)/eco_func_cell_slack.txt $(BUILD_DIR)/synth.v $(BUILD_DIR)/reports $(BUILD_DIR)/logs

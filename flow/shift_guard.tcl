@@ -80,3 +80,12 @@ set channel [open $build_dir/${stage}_guarded_nets.txt w]
 puts $channel [join $guarded \n]
 close $channel
 puts "shift_guard: [llength $guarded] nets under $guard_margin ps of functional setup slack at SS"
+
+# In func the chain heads' scan inputs are timed from scan_in with its port
+# budget, so their setup slack bounds the delay cells that the shift hold
+# stage may put there.
+set channel [open $build_dir/${stage}_head_slack.txt w]
+foreach name [chain_heads] {
+  puts $channel "$name [get_property [get_pins $name] slack_max]"
+}
+close $channel

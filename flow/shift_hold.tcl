@@ -132,16 +132,29 @@ guard $guarded 0
 # gets delay cells on its scan input up to head_margin of hold slack, the
 # worst of SS and FF, where FF binds. A head behind a repair buffer keeps a
 # long wire too (IQC design review, UR-7). The shift paths have some 2 ns of
-# setup slack.
-set head_margin 75.0
-set head_cell   HB4xp67_ASAP7_75t_L
+# setup slack, but in func a head's scan input is timed from scan_in with
+# the port's 420 ps budget: run r19's first build lost 6.3 ps of functional
+# WNS there to two cells. Each head therefore takes only as many cells as
+# its functional setup slack (shift_guard.tcl, before this stage) allows
+# above head_setup_margin, at head_cell_delay each.
+set head_margin       75.0
+set head_cell         HB4xp67_ASAP7_75t_L
+set head_setup_margin 30.0
+set head_cell_delay   120.0        ;# ps at SS, one cell and its wire, rounded up
 
-# Delay cells on one register input, at most four, until its hold slack
+set head_slack [dict create]
+set channel [open $build_dir/shift_balance_head_slack.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  dict set head_slack [lindex [split $line " "] 0] [lindex [split $line " "] 1]
+}
+close $channel
+
+# Delay cells on one register input, at most limit, until its hold slack
 # reaches the margin; returns the count
 array set delay_count {shift_head 0 shift_cross 0}
-proc delay_input {pin cell margin prefix} {
+proc delay_input {pin cell margin prefix {limit 4}} {
   set count 0
-  while {[get_property $pin slack_min] < $margin && $count < 4} {
+  while {[get_property $pin slack_min] < $margin && $count < $limit} {
     set name ${prefix}_[incr ::delay_count($prefix)]
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
     incr count
@@ -152,13 +165,28 @@ proc delay_input {pin cell margin prefix} {
 proc pin_instance {name} {
   return [string range $name 0 [expr {[string last / $name] - 1}]]
 }
-set heads [lmap name [chain_heads] {get_pins $name}]
+set heads    [chain_heads]
 set existing [instance_names]
-foreach pin $heads {
+foreach name $heads {
+  if {![dict exists $head_slack $name]} {
+    error "shift_balance_head_slack.txt has no functional slack for chain head $name"
+  }
+  set budget [dict get $head_slack $name]
+  if {$budget eq "INF"} {
+    set limit 4
+  } elseif {[string is double -strict $budget]} {
+    set limit [expr {max(0, min(4, int(($budget - $head_setup_margin) / $head_cell_delay)))}]
+  } else {
+    error "chain head $name: functional slack '$budget' is not a number"
+  }
+  set pin    [get_pins $name]
   set before [get_property $pin slack_min]
-  set count  [delay_input $pin $head_cell $head_margin shift_head]
-  puts [format "shift_hold: chain head %s, hold slack %.1f ps, %d delay cells, %.1f ps after" \
-          [get_full_name $pin] $before $count [get_property $pin slack_min]]
+  set count  [delay_input $pin $head_cell $head_margin shift_head $limit]
+  if {$budget ne "INF"} {
+    set budget [format %.1f $budget]
+  }
+  puts [format "shift_hold: chain head %s, hold slack %.1f ps, functional slack %s ps, %d of at most %d delay cells, %.1f ps after" \
+          $name $before $budget $count $limit [get_property $pin slack_min]]
 }
 puts "shift_hold: [llength $heads] chain heads, $delay_count(shift_head) delay cells"
 legalize_new $existing
@@ -167,9 +195,8 @@ legalize_new $existing
 # Crossings into core_clk
 # ------------------------------------------------------------------------------
 
-# The shift balance matches the domains' SS medians at their routed offsets,
-# but at FF the core_clk tree still lost more to routing than the estimate
-# showed: in run r14 the rx_clk to core_clk crossings into u_rx_fifo.read_data
+# Up to run r18 the shift balance matched SS medians, and at FF the core_clk
+# tree lost more to routing than the estimate showed: in run r14 the rx_clk to core_clk crossings into u_rx_fifo.read_data
 # lost 22 to 24 ps of FF hold from this stage to detailed route (capture
 # 16.4 ps later through the trunk and the front tree, launch 12.6 ps earlier
 # at the rx chain's first cell), and 55 endpoints needed the ECO round's delay
