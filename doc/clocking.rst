@@ -636,6 +636,15 @@ skew, then set by the useful skew of section 3.8, to 81.6 ps. With that
 exception gone the skew has a margin, and from commit ac37754 every head is
 padded again (IQC design review, UR-7; record of run r18).
 
+In ``func`` a head's scan input is timed from its ``scan_in`` pin with the
+port's 420 ps input budget, so the cells also cost functional setup slack:
+the first build of run r19 put two cells on the head of chain 2 and took
+the functional WNS on placement parasitics from 6.6 to 0.3 ps, and the
+stage's slack check stopped it. From commit 62a6325 the functional session
+before the stage writes each head's setup slack at its scan input, and a
+head takes at most as many cells as that slack allows above 30 ps, at 120
+ps a cell (one ``HB4xp67`` and its wire at SS, rounded up).
+
 Up to run r18 the balance matched SS medians, and at FF the ``core_clk``
 trunk and front tree gained more from routing than their estimate showed. In run r14
 the crossings from ``rx_clk`` registers into ``u_rx_fifo.read_data`` lost

@@ -221,12 +221,14 @@ and the check fails with 3,589 asserted and 24,210 unknown samples while
 every chain still passes.
 
 The flow's own stage checks stop the build on a constraint that matches
-nothing, an unconstrained endpoint, an illegal macro, an unconnected supply
-and a module to be mapped on its own (IQC clocking, section 3.8) of which
-synthesis finds fewer than three cells. Each was seen failing once by hand,
-on an SDC port name that matches nothing, unconnected scan inputs, a reorder
-bank moved into the keep-out, a disconnected VDD pin and the phase step's
-source file renamed. Each project check has a committed failing case, listed below. CI runs the
+nothing, an unconstrained endpoint, an illegal macro, an unconnected supply,
+a module to be mapped on its own (IQC clocking, section 3.8) of which
+synthesis finds fewer than three cells, and a chain head whose functional
+slack the shift hold stage was not given (IQC clocking, section 6.3). Each
+was seen failing once by hand, on an SDC port name that matches nothing,
+unconnected scan inputs, a reorder bank moved into the keep-out, a
+disconnected VDD pin, the phase step's source file renamed and the last
+head's line removed from the slack file. Each project check has a committed failing case, listed below. CI runs the
 first three, and the others run on the databases of a full build.
 
 =========================  ==========================================  ===========================
