@@ -434,7 +434,9 @@ parasitics, unless a corner is named).
      - run r16, clock report after routing: insertion 328.4 ps, skew 78.1
        ps at SS (56.5 ps at FF), ``cfg_clk`` match 7.4 ps; func setup +6.3
        ps at SS
-     - fixed; the skew keeps 1.9 ps of margin, listed in the pending list
+     - fixed; from commit 547ee14 the stage is gone, since the landing
+       path was fixed at its cause (IQC clocking, section 3.8), and run
+       r19 routed to 47.6 ps of skew at SS
    * - UR-2
      - The stage seeks 20 ps of capture slack where the setup repair works
        to 10 ps. The leaf of ``landing_step[30]`` took a third stage at
@@ -450,7 +452,9 @@ parasitics, unless a corner is named).
        (record of the clock estimate trials on run r17). Run r18, whose
        only layout change was 18 cells at the chain heads, routed to 81.6
        ps of skew at SS (record of run r18)
-     - open for the skew bound
+     - closed: the stage was removed (commit 547ee14), so no bound is
+       needed; run r19, without it, routed to 47.6 ps of ``core_clk`` skew
+       at SS
    * - UR-3
      - The candidate rule accepts any scan flop, port registers included.
        The port register skew is 37.4 ps against 47.05 ps, less than one
@@ -499,8 +503,14 @@ parasitics, unless a corner is named).
      - Balance where hold binds, and derive the offsets in the flow. The
        crossing margin of section 6.3 covers the crossings meanwhile.
      - run r15 (crossing margin routed: 4 endpoints left to the ECO round)
-       and run r16 (none)
-     - open for the offsets; the margin holds
+       and run r16 (none). From commit ac37754 the balance matches FF
+       medians, and the trunk at its rule in the estimate (commit f49ed5e)
+       takes ``core_clk``'s own error at FF from 13.2 to 3.5 ps; the
+       offsets left, -8.0 and -2.5 ps, are run r17's (record of the trials
+       before run r19, section 4). Run r19: shift hold +5.3 ps at FF at
+       sign-off
+     - balance at FF fixed; the offsets stay one run's constants (pending
+       list)
    * - UR-7
      - The chain-head margin takes only heads still on their ``scan_in``
        buffer's net: 6 of 16. A head behind a repair buffer keeps its long
@@ -520,7 +530,10 @@ parasitics, unless a corner is named).
        64.0 ps or more at FF after routing, but the routing moved the
        ``core_clk`` skew to 81.6 ps at SS (record of run r18);
        ``chain-heads-fault``
-     - open until the useful skew keeps a skew margin (UR-2)
+     - fixed from commit ac37754, with each head's cells bounded by its
+       functional setup slack from commit 62a6325: run r19 padded all 16
+       heads with one cell each (71 ps or more of shift hold after the
+       stage) and routed to 47.6 ps of ``core_clk`` skew
    * - UR-8
      - Section 3.8 called the landing leaves ungated (they lie in the front
        region), gave the placement stage delay only, and quoted hold into
@@ -536,3 +549,57 @@ parasitics, unless a corner is named).
        route in run r14 and were unchanged.
      - sign-off clocks, shift hold stage's slack check, run r14
      - handled for the text; the rest open
+
+5. Review of the closure after release 1.0
+==========================================
+
+Release 1.0 (run r17) held its setup and skew targets by thin margins.
+Its worst path, its clock estimate after the tree and the open items UR-2,
+UR-6 and UR-7 were reviewed from run r17's reports and databases (record
+of the trials before run r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RC-1
+     - The landing path, one carry-save step and one 32-bit add, ran
+       through 27 SLVT cells (893 ps of the period) and met setup only by
+       the useful skew. Synthesis mapped the flat block in one ABC
+       network, whose area recovery lets every path grow to its critical
+       delay (1,017.9 ps in ABC's model), which these adders set.
+     - high
+     - The NCO's landing sums and phase step and the guard correlation's
+       sums are mapped in ABC networks of their own (commits 128bd6f and
+       a30f23e); the useful skew is removed (commit 547ee14).
+     - record of the trials before run r19, sections 1 and 2; run r19:
+       func setup +11.9 ps at SS after routing, no useful skew
+     - fixed
+   * - RC-2
+     - The clock report after the tree read 353.7 ps against 350 ps, 25.4
+       ps above the routed tree, 14.3 ps of it in the trunk, whose
+       double-spacing rule the estimate did not see.
+     - medium
+     - Every placement estimate after the tree gives the trunk's nets
+       their rule's capacitance, 0.109 fF/um from run r17's extraction
+       (commit f49ed5e); the report fails if no net carries the rule.
+     - run r17's timing database: gates within 1.8 ps of the routed ones;
+       run r19: 343.6 ps after the tree; ``clock-report-trunk-fault``
+     - fixed
+   * - RC-3
+     - Run r19's ECO round spliced 6 delay cells for shift hold endpoints
+       that already met sign-off, and its cut-down routing left 9
+       corner-spacing violations; one chain-end net had 351.9 ps of slew,
+       and no stage checks slew after the detailed route.
+     - high
+     - Open: the round's splice must hold corner spacing, or act only on
+       violations, and a post-route slew repair that moves no wire is
+       needed (an in-place SLVT swap cleared the net in a query).
+     - run r19 (``runs/r19-signoff-failures.txt``)
+     - open

@@ -22,7 +22,9 @@ The block is one flat hard macro of 279.72 x 166.32 um (46,523 um2), with
 outline was fixed at RTL freeze (IQC floorplan, section 1). The ports,
 registers and transfer rules are defined in the IQC interface specification.
 
-The block is signed off: run r17, the release run, ended ``SIGNOFF PASS``.
+The block is signed off as release 1.0: run r17, the release run, ended
+``SIGNOFF PASS``, and the views are its own. A later run, r19, changed the
+netlist and the clock figures but is not released (README, section 2).
 The figures below come from run r17 unless another run is named; the
 stages up to the clock tree of runs r13 to r17 are byte for byte the same,
 so the outline, pins and placement-stage figures of run r13 hold for run

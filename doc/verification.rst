@@ -446,7 +446,8 @@ change.
   check judges the routed result.
 - A scan port buffer beside its pin moves the long chain-end wire onto an
   inner net, which placement repair buffers on estimates. Its slew after
-  routing is checked only by the sign-off command.
+  routing is checked only by the sign-off command, which in run r19 found
+  chain 7's end net at 351.9 ps against 320 ps.
 - The Liberty views carry no derate. ``write_timing_model`` ignores
   ``set_timing_derate`` (a late derate of 1.5 in place of 1.05 left every
   arc unchanged, trial on run r11's databases), so the 5% OCV must be

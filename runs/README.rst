@@ -35,6 +35,7 @@ r15    f64199d  sign-off   10     +4.5       0.0          +4.9    0         1   
 r16    d052805  sign-off   10     +6.3       0.0          +6.1    0         1      279.7 x 166.3
 r17    9609651  sign-off   10     +6.3       0.0          +6.1    0         0      279.7 x 166.3
 r18    72138c2  sign-off   10     +2.6       0.0          +5.2    0         0      279.7 x 166.3
+r19    62a6325  sign-off   10     +11.9      0.0          +5.1    0         9      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
 Each run has one note below, and its record holds the detail. WNS and TNS
@@ -109,3 +110,12 @@ r18
    chain head padded in shift. ``SIGNOFF PASS``, but the ``core_clk`` skew
    after routing was 81.6 ps at SS, so it was not adopted (record of run
    r18).
+r19
+   ``make signoff SIGNOFF_ARGS=--record`` on commit a30f23e, restarted at
+   the shift-hold stage on commit 62a6325: adders mapped on their own,
+   trunk at its rule in the estimate, no useful skew, shift balance at FF,
+   every chain head padded. Func setup +11.9 ps and ``core_clk`` skew 47.6
+   ps after routing, every project check passed, but ``SIGNOFF FAIL`` on
+   routing and DRC (the ECO round's cut-down routing) and on one chain-end
+   net's slew (record of run r19). The trials that chose its changes have a
+   record and no row.
