@@ -196,13 +196,14 @@ legalize_new $existing
 # ------------------------------------------------------------------------------
 
 # Up to run r18 the shift balance matched SS medians, and at FF the core_clk
-# tree lost more to routing than the estimate showed: in run r14 the rx_clk to core_clk crossings into u_rx_fifo.read_data
-# lost 22 to 24 ps of FF hold from this stage to detailed route (capture
-# 16.4 ps later through the trunk and the front tree, launch 12.6 ps earlier
-# at the rx chain's first cell), and 55 endpoints needed the ECO round's delay
-# cells. So each core_clk register input whose worst FF hold path starts at an
-# rx_clk or cfg_clk register gets HB1xp67 delay cells on its input up to
-# cross_margin, unless its net is guarded for func.
+# tree lost more to routing than the estimate showed: in run r14 the rx_clk
+# to core_clk crossings into u_rx_fifo.read_data lost 22 to 24 ps of FF
+# hold from this stage to detailed route (capture 16.4 ps later through the
+# trunk and the front tree, launch 12.6 ps earlier at the rx chain's first
+# cell), and 55 endpoints needed the ECO round's delay cells. So each
+# core_clk register input whose worst FF hold path starts at an rx_clk or
+# cfg_clk register gets HB1xp67 delay cells on its input up to cross_margin,
+# unless its net is guarded for func.
 set cross_margin 40.0
 set cross_cell   HB1xp67_ASAP7_75t_L
 set domain_of [dict create]

@@ -151,8 +151,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Setup is repaired to 30 ps at SS here, so that routing and the hold
-# repairs after it leave 15 ps.
+# Setup is repaired to 30 ps at SS ahead of the hold repair, which takes
+# part of it back (run r19: +6.6 ps after it).
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap
 report_wns -digits 1
 repair_timing -hold -hold_margin 15
