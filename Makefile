@@ -139,7 +139,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
 # every other wire near them as fixed shapes, and their wires are copied back,
 # so no other net is routed again. With no failing endpoint the routed
 # database passes through unchanged.
-.PHONY: extract-route eco eco-fault extract-fault
+.PHONY: extract-route eco eco-fault eco-slew-fault extract-fault
 extract-route: $(BUILD_DIR)/detail_route.spef
 $(BUILD_DIR)/detail_route.spef: $(BUILD_DIR)/detail_route.odb flow/extract.tcl $(COMMON)
 	STAGE=detail_route $(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_detail_route.log
@@ -174,6 +174,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.spef $(ECO_SCRIPTS) $(FUNC_SDC) 
 # The round must fail when a changed net is left without wires.
 eco-fault: $(BUILD_DIR)/eco.odb
 	sh tests/faults/eco_unrouted.sh
+
+# The round's slew repair must stop on a net that no driver swap can mend.
+eco-slew-fault: $(BUILD_DIR)/detail_route.spef
+	sh tests/faults/loaded_net.sh
 
 # Extraction must refuse a database with unrouted nets.
 extract-fault: $(BUILD_DIR)/global_route.odb

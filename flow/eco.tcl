@@ -26,17 +26,28 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup: every endpoint under setup_target at SS gets threshold-voltage
+# swaps on its worst path (vt_swap_setup), which need no new wire. The
+# target is the setup margin aimed at after routing; run r19's worst routed
+# path, at +11.9 ps, ran through seven LVT cells and its launch flop.
 set hold_margin  5.0
 set setup_margin 10.0
+set setup_target 15.0
 set swaps {}
-if {[sta::worst_slack -max] < 0} {
-  set swaps [vt_swap_setup $build_dir/detail_route.spef $corners 5 $hold_margin]
+if {[sta::worst_slack -max] < $setup_target} {
+  set swaps [vt_swap_setup $build_dir/detail_route.spef $corners $setup_target 5 $hold_margin]
 }
 set hold_swaps {}
 if {[sta::worst_slack -min] < 0} {
   set hold_swaps [vt_swap_hold $hold_margin $setup_margin ""]
   read_routed_parasitics $build_dir/detail_route.spef $corners
 }
+# Slew after the detailed route, by threshold-voltage swaps of the drivers
+# (vt_swap_slew); the stage stops if a pin stays over the limit.
+set slew_limit  320.0
+set slew_margin 10.0
+set slew_swaps [vt_swap_slew $build_dir/detail_route.spef $corners $slew_limit $slew_margin \
+                  $hold_margin [lmap swap $hold_swaps {lindex $swap 0}]]
 set short {}
 if {[sta::worst_slack -min] < 0} {
   # What the swaps left gets delay cells on the endpoint, within its own
@@ -60,7 +71,7 @@ if {[sta::worst_slack -min] < 0} {
 } else {
   set counts [dict create new 0 reshaped 0 swapped 0 removed 0 unrouted 0]
 }
-set swaps [concat $swaps $hold_swaps]
+set swaps [concat $swaps $hold_swaps $slew_swaps]
 dict set counts swapped [expr {[dict get $counts swapped] + [llength $swaps]}]
 if {[llength $swaps] || [dict get $counts new] || [dict get $counts reshaped]
     || [dict get $counts removed]} {
@@ -68,6 +79,7 @@ if {[llength $swaps] || [dict get $counts new] || [dict get $counts reshaped]
   puts $report ""
   puts $report [join [count_rows $counts] \n]
   puts $report [format "%-24s %6d" "hold swaps" [llength $hold_swaps]]
+  puts $report [format "%-24s %6d" "slew swaps" [llength $slew_swaps]]
   foreach line $short {
     puts $report "  hold left: $line"
   }
@@ -78,7 +90,7 @@ if {[llength $swaps] || [dict get $counts new] || [dict get $counts reshaped]
   report_wns -digits 1
   report_worst_slack -min -digits 1
 } else {
-  puts $report "\nNo functional endpoint fails, so the stage changes no cell."
+  puts $report "\nNo functional endpoint fails and no pin is near the slew limit, so the stage changes no cell."
 }
 close $report
 

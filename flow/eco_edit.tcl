@@ -41,7 +41,8 @@ proc endpoint_pins {} {
   return [concat [all_registers -data_pins] [all_outputs]]
 }
 
-# Setup repair by threshold-voltage swaps only. Masters that differ only in
+# Setup repair by threshold-voltage swaps only, on every endpoint below
+# target ps of setup slack. Masters that differ only in
 # threshold voltage share their pin shapes, so a swap keeps every wire and
 # needs no routing. The swaps are made by replace_cell with the router's
 # callbacks off: inside repair_timing the resizer's undo of rejected moves
@@ -52,11 +53,11 @@ proc endpoint_pins {} {
 # routed parasitics are read again after the passes (the swaps change no
 # wire), and a swap whose cell then drives a pin with a hold slack below
 # hold_margin is undone. Returns the list of {instance old new} swaps kept.
-proc vt_swap_setup {spef corners max_passes hold_margin} {
+proc vt_swap_setup {spef corners target max_passes hold_margin} {
   set swaps [dict create]
-  for {set pass 1} {$pass <= $max_passes && [sta::worst_slack -max] < 0} {incr pass} {
+  for {set pass 1} {$pass <= $max_passes && [sta::worst_slack -max] < $target} {incr pass} {
     set changed 0
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 \
                         -endpoint_path_count 1] {
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -375,4 +376,125 @@ proc count_rows {counts} {
     lappend rows [format "%-24s %6d" $label [dict get $counts $key]]
   }
   return $rows
+}
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# Pins over a slew limit at any loaded corner, as {pin slew} pairs, worst
+# first, in a functional session. The limit is set on the design for the
+# query: a pin keeps its library limit where that is lower. The case
+# analysis on test_mode and scan_en is lifted for the query, since a pin
+# held constant gets no slew and sign-off checks those nets too (run r13's
+# scan_en tree); the functional session's 0 is set again after it. Every
+# line of the report must parse.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set worst [dict create]
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin +Limit +Slew +Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) \(VIOLATED\)$} $line -> pin - slew -]} {
+      error "slew_violators: unparsed line '$line'"
+    }
+    if {![dict exists $worst $pin] || [dict get $worst $pin] < $slew} {
+      dict set worst $pin $slew
+    }
+  }
+  set pairs {}
+  dict for {pin slew} $worst {
+    lappend pairs [list $pin $slew]
+  }
+  return [lsort -real -decreasing -index 1 $pairs]
+}
+
+# Slew repair by threshold-voltage swaps of each driver, which keep every
+# wire. Run r19's detailed route left one net, from the last flop of scan
+# chain 7 to its scan-out buffer, at 351.9 ps at SS against 320 ps, where
+# the global-route stage's repair had met 288 ps; that flop in SLVT met the
+# limit on the same wires. Every cell that drives a pin over limit less
+# margin is swapped to its SLVT twin; clock gates, latches, memories and
+# cells on a clock net keep theirs, and so do the cells listed in keep
+# (those that the session's hold repair swapped). A swap that leaves its
+# output pin with hold slack below hold_margin is undone. The routed
+# parasitics are read again after the swaps. Stops with an error if any pin
+# is still over the limit itself. Returns the list of {instance old new}
+# swaps kept.
+proc vt_swap_slew {spef corners limit margin hold_margin keep} {
+  set swaps [dict create]
+  set refused {}
+  foreach pair [slew_violators [expr {$limit - $margin}]] {
+    lassign $pair name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend refused "$name (a port)"
+      continue
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      lappend refused "$name (driven by a port)"
+      continue
+    }
+    set cell   [get_cells -of_objects $driver]
+    set cname  [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    if {[dict exists $swaps $cname]} {
+      continue
+    }
+    if {[lsearch -exact $keep $cname] >= 0 || [$db_net getSigType] eq "CLOCK"
+        || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]
+        || [regexp {^(ICG|DHL|DLL|fake)} $master]
+        || [get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} {
+      lappend refused [format "%s %.1f ps (driver %s %s)" $name $slew $cname $master]
+      continue
+    }
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    dict set swaps $cname [list $master ${base}_ASAP7_75t_SL [get_full_name $driver]]
+  }
+  if {[dict size $swaps]} {
+    read_routed_parasitics $spef $corners
+  }
+  set undone 0
+  dict for {cname change} $swaps {
+    lassign $change master twin output
+    set slack [get_property [get_pins $output] slack_min]
+    if {[string is double -strict $slack] && $slack < $hold_margin} {
+      replace_cell [get_cells $cname] $master
+      dict unset swaps $cname
+      incr undone
+    }
+  }
+  if {$undone} {
+    read_routed_parasitics $spef $corners
+  }
+  puts "vt_swap_slew: [dict size $swaps] swaps kept, $undone undone for hold,\
+        [llength $refused] drivers left as they are"
+  foreach line $refused {
+    puts "vt_swap_slew: left $line"
+  }
+  set over [slew_violators $limit]
+  if {[llength $over]} {
+    foreach pair $over {
+      puts [format "vt_swap_slew: over the limit: %s %.1f ps" {*}$pair]
+    }
+    error "vt_swap_slew: [llength $over] pins over the $limit ps slew limit after the swaps"
+  }
+  set result {}
+  dict for {cname change} $swaps {
+    lappend result [list $cname {*}[lrange $change 0 1]]
+  }
+  return $result
 }

@@ -29,12 +29,18 @@ report_worst_slack -min -digits 1
 # Repair
 # ------------------------------------------------------------------------------
 
-# Each failing endpoint gets threshold-voltage swaps on its path first
-# (vt_swap_hold), which need no new wire, and then delay cells on its own
-# input (fix_endpoint), in both cases within the functional setup slack that
-# the functional session left: a swapped cell keeps swap_floor ps of
-# functional slack at its output, and an endpoint's delay cells take no more
-# than its functional slack less setup_margin.
+# The round acts only when an endpoint fails sign-off (hold slack below 0,
+# the clock uncertainty included). Each failing endpoint gets
+# threshold-voltage swaps on its path first (vt_swap_hold), which need no new
+# wire, and then delay cells on its own input (fix_endpoint) up to
+# hold_margin, in both cases within the functional setup slack that the
+# functional session left: a swapped cell keeps swap_floor ps of functional
+# slack at its output, and an endpoint's delay cells take no more than its
+# functional slack less setup_margin. Run r19's round acted on endpoints at
+# 3.1 to 5 ps at FF, which already met sign-off, and the cut-down routing of
+# their 34 nets left 9 corner-spacing violations that the detailed route had
+# not had; sign-off read the same slack as this session on the repaired
+# block (+5.1 ps func and +5.3 ps shift hold at FF).
 set hold_margin  5.0
 set setup_margin 10.0
 set swap_floor   40.0
@@ -58,18 +64,18 @@ proc func_budget {name added} {
 }
 
 set hold_swaps {}
-if {[sta::worst_slack -min] < $hold_margin} {
+if {[sta::worst_slack -min] < 0} {
   set hold_swaps [vt_swap_hold $hold_margin 0.0 func_budget]
   read_routed_parasitics $build_dir/detail_route.spef $corners
 }
 
 # Register inputs get delay cells; a failing output port is only reported.
 set failing {}
-if {[sta::worst_slack -min] < $hold_margin} {
+if {[sta::worst_slack -min] < 0} {
   foreach {kind objects} [list pin [all_registers -data_pins] port [all_outputs]] {
     foreach object $objects {
       set slack [get_property $object slack_min]
-      if {[string is double -strict $slack] && $slack < $hold_margin} {
+      if {[string is double -strict $slack] && $slack < 0} {
         lappend failing [list $object $slack $kind]
       }
     }
@@ -97,7 +103,7 @@ if {[llength $failing]} {
                        $name [get_property $pin slack_min] $budget $used]
     }
   }
-  puts "eco_shift: [llength $failing] endpoints below the margin, $inserted delay cells, [llength $short] still failing"
+  puts "eco_shift: [llength $failing] endpoints failing, $inserted delay cells, [llength $short] still failing"
   legalize_changes $block $before
   set counts [unroute_changes $block $before]
 }
