@@ -24,9 +24,15 @@ estimate_parasitics -global_routing
 # enable pins of one clock-gate enable net over the 320 ps slew limit after
 # routing (worst 354.4 ps at SS, 366.5 ps at FF), which placement parasitics
 # had met and this stage, under case analysis, had not seen. The margin
-# covers the step from global-route to extracted wires.
+# covers the step from global-route to extracted wires. At 10% it did not:
+# in run r20 the scan_en net into 93 local-gate clones' test-enable pins
+# (one BUFx24 driver) read 286.5 ps at SS and 294.7 ps at FF on this
+# stage's wires (the repair holds the margin at SS alone), then 311.8 and
+# 326.5 ps extracted after the detailed route, and the ECO round's slew
+# check stopped the build. The repair therefore aims at 20% under the
+# limit.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # Run r09's extracted hold at FF came out up to 27 ps below this stage's
