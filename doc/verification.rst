@@ -257,6 +257,8 @@ Functional slack after     two delay cells on the worst functional     ``shift-g
 the shift hold repair      path
 Chain-head search          a second load on ``scan_in[3]``'s net       ``chain-heads-fault``
 (shift hold stage)
+Slew after the detailed    100 fF more on the input net of scan-out    ``eco-slew-fault``
+route (ECO round)          buffer 0, past any driver swap
 =========================  ==========================================  ===========================
 
 The view cases are listed below. Each corrupts a copy of one view and
@@ -389,8 +391,13 @@ change.
 - ``scan_en`` is held constant in both modes, so no mode times it, and the
   gate clones added 1,144 test-enable pins to it; its slew is repaired by the
   timing stage and again by the global route stage, each with the case
-  analysis lifted, and judged only by the sign-off electrical check (IQC
-  design review, CR-10).
+  analysis lifted (IQC design review, CR-10), and checked after the detailed
+  route by the ECO round's slew check and the sign-off electrical check. The
+  global-route repair holds its margin at SS alone: in run r20's first pass
+  one ``scan_en`` net into 93 test-enable pins read 286.5 ps at SS but
+  294.7 ps at FF on that stage's wires, and 326.5 ps at FF after the
+  detailed route, where the ECO round's check stopped the build. The
+  stage's margin is now 20% (record of run r20).
 - The shift balance's routed offsets (IQC clocking, section 6.2), -8.0 ps
   for ``rx_clk`` and -2.5 ps for ``cfg_clk`` at FF, are constants measured
   on run r17's routing. Their cause is not known, a change of the trees or
@@ -445,9 +452,20 @@ change.
   r17). No check of the project's own tests the bands; the sign-off routing
   check judges the routed result.
 - A scan port buffer beside its pin moves the long chain-end wire onto an
-  inner net, which placement repair buffers on estimates. Its slew after
-  routing is checked only by the sign-off command, which in run r19 found
-  chain 7's end net at 351.9 ps against 320 ps.
+  inner net, which placement and global-route repair buffer on estimates.
+  In runs r19 and r20 the detailed route left chain 7's end net at 351.9
+  and 350.9 ps at SS against 320 ps. On run r20's global-route database the
+  net already read 340.1 ps at SS after that stage's repairs (query), which
+  left it unbuffered; why the repair passed over it is not known. The ECO
+  round now checks slew on the routed block with the stage's extraction
+  (351.9 ps there too in run r19) and swaps the driver of each pin over 310
+  ps to SLVT where it stands; one swap mended that net on run r19's routed
+  database. The round resizes and buffers nothing, so a pin whose driver
+  is already SLVT, a clock gate, a latch, a memory or a port, or a cell
+  on a clock net, stops the stage instead (``eco-slew-fault``). The check
+  runs in the functional session with ``test_mode`` and ``scan_en`` freed
+  for the query, and again on the round's own extraction whenever the
+  round changed a cell.
 - The Liberty views carry no derate. ``write_timing_model`` ignores
   ``set_timing_derate`` (a late derate of 1.5 in place of 1.05 left every
   arc unchanged, trial on run r11's databases), so the 5% OCV must be
@@ -471,8 +489,13 @@ change.
   only rule check. That router does not hold new wires to corner spacing
   against the special shapes: on run r11's databases the sign-off routing
   check found 83 corner-spacing markers on M2 and M3 after a clean route in
-  the copy (record of the ECO trial on run r11's databases). A spacing rule
-  longer than 1 um is not seen there either.
+  the copy (record of the ECO trial on run r11's databases), and 9 in run
+  r19. A spacing rule longer than 1 um is not seen there either. The round
+  now acts on hold only where sign-off fails (below 0 ps, the clock
+  uncertainty included), and repairs setup and slew by swaps that route
+  nothing, so a build whose detailed route meets sign-off's hold routes
+  nothing in the copy; the weakness stays for any round that needs delay
+  cells.
 - Inside ``repair_timing`` the resizer drops the wires of every net on a
   cell that it swaps to another threshold voltage, although the pin shapes
   are the same (209 nets for 92 swaps on run r11). Functional setup repair in
@@ -484,9 +507,13 @@ change.
   non-default rule or a mask, so a changed clock net with its rule is not
   handled.
 - Functional setup repair in the ECO round only swaps cells to SLVT where
-  they stand. On run r11's database it took the worst setup from -26.9 to
-  -20.7 ps with 9 swaps; the rest is set by clock skew between the back
-  region's branches there, and nothing in the round resizes or buffers.
+  they stand, on every endpoint under 15 ps at SS, the setup margin aimed
+  at after routing. On run r11's database it took the worst setup from
+  -26.9 to -20.7 ps with 9 swaps; the rest is set by clock skew between
+  the back region's branches there, and nothing in the round resizes or
+  buffers. On run r19's routed database 38 swaps took the worst from
+  +11.9 to +16.5 ps at SS with hold unchanged. Launch flops keep their
+  cells.
 - The threshold swap loop undoes a swap whose cell's output has under 5 ps
   of hold slack; that guard has not been seen to act (no swap was undone on
   run r11's database), and no test forces it.
