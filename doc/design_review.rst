@@ -508,7 +508,7 @@ parasitics, unless a corner is named).
        takes ``core_clk``'s own error at FF from 13.2 to 3.5 ps; the
        offsets left, -8.0 and -2.5 ps, are run r17's (record of the trials
        before run r19, section 4). Run r19: shift hold +5.3 ps at FF at
-       sign-off
+       sign-off; run r20: +1.4 ps
      - balance at FF fixed; the offsets stay one run's constants (pending
        list)
    * - UR-7
@@ -556,7 +556,8 @@ parasitics, unless a corner is named).
 Release 1.0 (run r17) held its setup and skew targets by thin margins.
 Its worst path, its clock estimate after the tree and the open items UR-2,
 UR-6 and UR-7 were reviewed from run r17's reports and databases (record
-of the trials before run r19).
+of the trials before run r19); RC-3 to RC-5 come from runs r19 and r20
+and their databases (record of run r20).
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +597,41 @@ of the trials before run r19).
      - Run r19's ECO round spliced 6 delay cells for shift hold endpoints
        that already met sign-off, and its cut-down routing left 9
        corner-spacing violations; one chain-end net had 351.9 ps of slew,
-       and no stage checks slew after the detailed route.
+       and no stage checked slew after the detailed route.
      - high
-     - Open: the round's splice must hold corner spacing, or act only on
-       violations, and a post-route slew repair that moves no wire is
-       needed (an in-place SLVT swap cleared the net in a query).
-     - run r19 (``runs/r19-signoff-failures.txt``)
-     - open
+     - The round acts on hold only below sign-off's 0 ps; the driver of
+       every pin over 310 ps is swapped to SLVT where it stands, and the
+       stage stops if a pin stays over 320 ps (commit 93648ba). The
+       splice itself still does not hold corner spacing (verification
+       plan, section 7).
+     - record of run r20, section 1 (run r19's routed database: no cell,
+       no routed net, no pin over the limit); ``eco-slew-fault``; run r20:
+       no ECO cell
+     - fixed
+   * - RC-4
+     - The global-route stage's slew repair held its 10% margin at SS
+       only: in run r20's first pass one ``scan_en`` net into 93
+       test-enable pins read 294.7 ps at FF on that stage's wires and
+       326.5 ps after the detailed route, and the ECO round's new check
+       stopped the build.
+     - high
+     - The stage repairs slew to 20% under the limit (commit 9fc417f).
+     - record of run r20, section 2; run r20 after the restart: no pin
+       over 310 ps after the detailed route, no swap for slew
+     - fixed
+   * - RC-5
+     - Func setup after routing was +11.9 ps at SS in run r19, under the
+       15 ps aimed at, and +6.6 ps on placement parasitics after the
+       timing stage, under the 30 ps aimed at. The worst placement path
+       of run r19's timing database (query),
+       ``u_tracker.u_cordic``'s ``y_start[14]``, has its launch leaf 80 ps
+       later than its capture leaf at SS (35.7 ps of it returned as
+       common-path pessimism): the launch side's level-2 buffer sits far
+       from its level-1 driver (97.5 ps with the wire, against 57.4 ps on
+       the capture side).
+     - medium
+     - The ECO round swaps every endpoint under 15 ps at SS to SLVT on
+       its worst path (commit 93648ba). The placement aim and the leaf
+       placement of the tree stay open (pending list).
+     - run r20: +9.8 ps routed, +17.5 ps after 54 swaps
+     - routed aim met; placement aim open

@@ -522,10 +522,11 @@ change.
 =========
 
 The reference model checks, the unit tests, the four-state simulation and all
-twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r17 the
-sign-off command's bench, coverage, mutants, equivalence, gate simulation
-(every test from three random starts and from all ones on the synthesized
-and final netlists), RTL match, crossings and LVS passed, and so did the
-project's scan shift simulation (16 chains, 20,761 flops, no memory enabled
-in shift) and four-state simulation. The run table records the layout runs
+twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r20 the
+sign-off command's bench, coverage (99.24% lines, 99.18% branches), mutants
+(28 of 30, 19 of 20 in control), equivalence, gate simulation (every test
+from three random starts and from all ones on the synthesized and final
+netlists), RTL match, crossings and LVS passed, and so did the project's
+scan shift simulation (16 chains, 20,763 flops, no memory enabled in shift)
+and four-state simulation, as they had in release 1.0 (run r17). The run table records the layout runs
 and their figures.
