@@ -44,7 +44,6 @@ if {[sta::worst_slack -min] < 0} {
 }
 # Slew after the detailed route, by threshold-voltage swaps of the drivers
 # (vt_swap_slew); the stage stops if a pin stays over the limit.
-set slew_limit  320.0
 set slew_margin 10.0
 set slew_swaps [vt_swap_slew $build_dir/detail_route.spef $corners $slew_limit $slew_margin \
                   $hold_margin [lmap swap $hold_swaps {lindex $swap 0}]]

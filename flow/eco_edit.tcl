@@ -382,6 +382,9 @@ proc count_rows {counts} {
 # Slew
 # ------------------------------------------------------------------------------
 
+# Sign-off's slew limit, the kit's Liberty max_transition
+set slew_limit 320.0
+
 # Pins over a slew limit at any loaded corner, as {pin slew} pairs, worst
 # first, in a functional session. The limit is set on the design for the
 # query: a pin keeps its library limit where that is lower. The case
@@ -417,11 +420,22 @@ proc slew_violators {limit} {
   return [lsort -real -decreasing -index 1 $pairs]
 }
 
+# Stops with an error if any pin is over the limit, after naming each one.
+# who begins every line, and context ends the error.
+proc stop_on_slew {limit who context} {
+  set over [slew_violators $limit]
+  foreach pair $over {
+    puts [format "%s: over the limit: %s %.1f ps" $who {*}$pair]
+  }
+  if {[llength $over]} {
+    error "$who: [llength $over] pins over the $limit ps slew limit $context"
+  }
+}
+
 # Slew repair by threshold-voltage swaps of each driver, which keep every
 # wire. Run r19's detailed route left one net, from the last flop of scan
-# chain 7 to its scan-out buffer, at 351.9 ps at SS against 320 ps, where
-# the global-route stage's repair had met 288 ps; that flop in SLVT met the
-# limit on the same wires. Every cell that drives a pin over limit less
+# chain 7 to its scan-out buffer, at 351.9 ps at SS against 320 ps; that
+# flop in SLVT met the limit on the same wires. Every cell that drives a pin over limit less
 # margin is swapped to its SLVT twin; clock gates, latches, memories and
 # cells on a clock net keep theirs, and so do the cells listed in keep
 # (those that the session's hold repair swapped). A swap that leaves its
@@ -485,13 +499,7 @@ proc vt_swap_slew {spef corners limit margin hold_margin keep} {
   foreach line $refused {
     puts "vt_swap_slew: left $line"
   }
-  set over [slew_violators $limit]
-  if {[llength $over]} {
-    foreach pair $over {
-      puts [format "vt_swap_slew: over the limit: %s %.1f ps" {*}$pair]
-    }
-    error "vt_swap_slew: [llength $over] pins over the $limit ps slew limit after the swaps"
-  }
+  stop_on_slew $limit vt_swap_slew "after the swaps"
   set result {}
   dict for {cname change} $swaps {
     lappend result [list $cname {*}[lrange $change 0 1]]

@@ -37,11 +37,5 @@ close $report
 # The round's new wires must keep the slew limit too (checked in the
 # functional session, with its case analysis lifted for the query).
 if {$mode eq "func"} {
-  set over [slew_violators 320.0]
-  foreach pair $over {
-    puts [format "eco_report: over the slew limit: %s %.1f ps" {*}$pair]
-  }
-  if {[llength $over]} {
-    error "eco_report: [llength $over] pins over the 320 ps slew limit on the round's extraction"
-  }
+  stop_on_slew $slew_limit eco_report "on the round's extraction"
 }

@@ -17,5 +17,5 @@ read_routed_parasitics $build_dir/detail_route.spef $corners
 set net [get_nets -of_objects [get_pins scan_out_buffer_0/A]]
 set_load 100.0 $net
 puts "loaded_net: 100 fF on [get_full_name $net]"
-vt_swap_slew $build_dir/detail_route.spef $corners 320.0 10.0 5.0 {}
+vt_swap_slew $build_dir/detail_route.spef $corners $slew_limit 10.0 5.0 {}
 puts "loaded_net: the slew repair returned"
