@@ -191,3 +191,13 @@ FF includes the 8 ps hold uncertainty, and the ECO round, which acts
 below 0 ps, added no cell (pending list). The stage times of run r17 are in its record; against them the
 detailed route took 4,836 s in place of 3,728 s, and the timing stage 812
 s in place of 1,445 s.
+
+7. After the run
+================
+
+Commit f318af2 gives the ECO round and its report one slew limit and one
+check that stops on a pin over it, with the same messages, and corrects a
+comment. Rerun on run r20's databases (6 threads), the functional session
+gave the same report (54 setup swaps, none for slew), the round's report
+passed its slew check on run r20's ECO database, and ``eco-slew-fault``
+was caught on run r19's routed database as before.
