@@ -508,7 +508,11 @@ parasitics, unless a corner is named).
        takes ``core_clk``'s own error at FF from 13.2 to 3.5 ps; the
        offsets left, -8.0 and -2.5 ps, are run r17's (record of the trials
        before run r19, section 4). Run r19: shift hold +5.3 ps at FF at
-       sign-off; run r20: +1.4 ps
+       sign-off; run r20: +1.4 ps; run r21: +2.0 ps. Measured on runs
+       r17, r20 and r21 (``scripts/shift_medians.tcl``), the routed
+       offsets were -8.0/-2.5, -4.0/+1.2 and -3.1/+1.1 ps, which left
+       ``rx_clk`` 5.7 ps and ``cfg_clk`` 3.5 ps after ``core_clk`` at FF
+       in run r21 (record of run r21, section 4)
      - balance at FF fixed; the offsets stay one run's constants (pending
        list)
    * - UR-7
@@ -557,7 +561,8 @@ Release 1.0 (run r17) held its setup and skew targets by thin margins.
 Its worst path, its clock estimate after the tree and the open items UR-2,
 UR-6 and UR-7 were reviewed from run r17's reports and databases (record
 of the trials before run r19); RC-3 to RC-5 come from runs r19 and r20
-and their databases (record of run r20).
+and their databases (record of run r20), with run r21's figures added
+(record of run r21).
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +622,12 @@ and their databases (record of run r20).
      - high
      - The stage repairs slew to 20% under the limit (commit 9fc417f).
      - record of run r20, section 2; run r20 after the restart: no pin
-       over 310 ps after the detailed route, no swap for slew
-     - fixed
+       over 310 ps after the detailed route, no swap for slew. Run r21
+       from the same inputs: the same net at 314.6 ps at FF after the
+       detailed route (driver output 19.1 ps, so the wire sets it), 313.0
+       ps at sign-off after the round's swap of its driver (record of run
+       r21, section 3)
+     - fixed at global route; routed margin thin (pending list)
    * - RC-5
      - Func setup after routing was +11.9 ps at SS in run r19, under the
        15 ps aimed at, and +6.6 ps on placement parasitics after the
@@ -633,5 +642,6 @@ and their databases (record of run r20).
      - The ECO round swaps every endpoint under 15 ps at SS to SLVT on
        its worst path (commit 93648ba). The placement aim and the leaf
        placement of the tree stay open (pending list).
-     - run r20: +9.8 ps routed, +17.5 ps after 54 swaps
+     - run r20: +9.8 ps routed, +17.5 ps after 54 swaps; run r21: +10.4
+       and +18.9 ps
      - routed aim met; placement aim open

@@ -22,11 +22,11 @@ The block is one flat hard macro of 279.72 x 166.32 um (46,523 um2), with
 outline was fixed at RTL freeze (IQC floorplan, section 1). The ports,
 registers and transfer rules are defined in the IQC interface specification.
 
-The block is signed off as release 1.1: run r20, the release run, ended
+The block is signed off as release 1.1: run r21, the release run, ended
 ``SIGNOFF PASS``, and the views are its own (README, section 2). Release
 1.1's netlist differs from release 1.0's (run r17) by synthesis, which
 maps three sums on their own, and by the flow's repairs, with no change of
-function or port. The timing and clock figures below come from run r20 unless another
+function or port. The timing and clock figures below come from run r21 unless another
 run is named; the outline and pins are unchanged since run r13, so the
 pin figures of run r13's abstract hold.
 Section 11 lists every open item with its figure.
@@ -117,19 +117,19 @@ output released on the rising edge of ``core_clk``. Its tree must be balanced
 so that the two clocks reach the block's pins within the window below. The
 clock report (``make clock-report``) derives the window from the worst setup
 and hold slack of the paths between the two domains, with ``cfg_clk`` later
-than ``core_clk`` counted positive. The figures of run r20's final database
+than ``core_clk`` counted positive. The figures of run r21's final database
 on extracted parasitics are listed below.
 
 =========  ==========  =========  ===========================================
 Corner     Earliest    Latest     Set by
 =========  ==========  =========  ===========================================
-SS         -117.1 ps   +68.5 ps   hold from ``cfg_clk`` to ``core_clk`` and
+SS         -116.4 ps   +67.7 ps   hold from ``cfg_clk`` to ``core_clk`` and
                                   from ``core_clk`` to ``cfg_clk``
-FF         -46.6 ps    +31.9 ps   hold in both directions
+FF         -46.2 ps    +31.5 ps   hold in both directions
 =========  ==========  =========  ===========================================
 
-Both corners together leave a window from 46.6 ps early to 31.9 ps late.
-The setup slacks are wide (436.2 ps at SS, 643.1 ps at FF), so the window is
+Both corners together leave a window from 46.2 ps early to 31.5 ps late.
+The setup slacks are wide (436.9 ps at SS, 643.3 ps at FF), so the window is
 set by hold alone.
 
 A skew outside this window makes those paths fail setup or hold. If
@@ -139,16 +139,16 @@ domains are asynchronous. Nothing in the block synchronizes them, so register
 copies and status reads can then be corrupted without any indication.
 
 The insertion delays of the block's own trees, measured by the clock report
-after routing on extracted parasitics (run r20), are listed below. The
+after routing on extracted parasitics (run r21), are listed below. The
 Liberty views carry them in their arcs. The specification's limit is 350
 ps for insertion and 80 ps for skew.
 
 ==============  ==============  ==============  ==============  ==============
 Clock           Insertion, SS   Insertion, FF   Skew, SS        Skew, FF
 ==============  ==============  ==============  ==============  ==============
-``core_clk``    342.2 ps        240.6 ps        47.6 ps         46.9 ps
-``cfg_clk``     336.4 ps        219.3 ps        9.8 ps          9.3 ps
-``rx_clk``      175.9 ps        104.5 ps        11.4 ps         7.0 ps
+``core_clk``    341.7 ps        240.3 ps        47.6 ps         47.2 ps
+``cfg_clk``     336.2 ps        219.3 ps        9.8 ps          9.4 ps
+``rx_clk``      176.5 ps        105.1 ps        10.8 ps         7.0 ps
 ==============  ==============  ==============  ==============  ==============
 
 The three functional clocks must run whenever a reset is asserted, because
@@ -385,21 +385,24 @@ raises no interrupt, so the SoC polls them.
 11. Limitations and open items
 ==============================
 
-The block is signed off (run r20). Every known miss and open item that
+The block is signed off (run r21). Every known miss and open item that
 reaches the SoC is listed below with its figure and the run that gave it.
 
 ==============================  ================================================  ======
 Item                            Figure                                            Run
 ==============================  ================================================  ======
-Hold margin                     func and shift hold +1.4 ps at FF after           r20
+Hold margin                     func and shift hold +2.0 ps at FF after           r21
                                 routing, with the 8 ps hold uncertainty
-``core_clk`` insertion          342.2 ps at SS against 350 ps, 343.6 ps after     r20
+Slew margin                     313.0 ps at FF against 320 ps on the              r21
+                                ``scan_en`` net into the local gates, inside
+                                the block (``signoff/pending``)
+``core_clk`` insertion          341.7 ps at SS against 350 ps, 343.6 ps after     r21
                                 the tree; a top that balances against it
                                 should read the Liberty views' arcs
 Derate in the Liberty views     none, see section 9                               r11
 Capture mode                    not timed, not simulated
 ``scan_en``                     timed in no mode (held constant in both)
-Cell count                      136,101 cells at synthesis against the planned    r20
+Cell count                      136,101 cells at synthesis against the planned    r21
                                 50,000, an estimate, not a limit
 Region enables                  ``u_cg_eq`` and ``u_cg_back`` share one           r05
                                 sequencer flop, since synthesis merges their

@@ -397,12 +397,24 @@ change.
   one ``scan_en`` net into 93 test-enable pins read 286.5 ps at SS but
   294.7 ps at FF on that stage's wires, and 326.5 ps at FF after the
   detailed route, where the ECO round's check stopped the build. The
-  stage's margin is now 20% (record of run r20).
+  stage's margin is now 20% (record of run r20). From the same inputs,
+  run r21 routed that net to 314.6 ps at FF with its driver's output at
+  19.1 ps: the wire sets the slew, the round's swap of the driver left
+  313.0 ps at sign-off, and no stage splits a routed net (record of run
+  r21, section 3).
+- The timing stage's detailed placement is not bit for bit repeatable at
+  8 threads (HPWL 485,597.8, 485,597.7 and 485,597.5 um in runs r19, r20
+  and r21 from the same inputs), so two builds of one commit differ after
+  routing by a few picoseconds of slack and up to 30.1 ps of slew (runs
+  r20 and r21).
 - The shift balance's routed offsets (IQC clocking, section 6.2), -8.0 ps
   for ``rx_clk`` and -2.5 ps for ``cfg_clk`` at FF, are constants measured
   on run r17's routing. Their cause is not known, a change of the trees or
   of the chain cell needs them measured again, and nothing in the flow
-  checks them (IQC design review, UR-6).
+  checks them (IQC design review, UR-6). ``scripts/shift_medians.tcl``
+  measures them on a build's databases; it is a measurement, not a
+  check, and runs in no make target. On runs r20 and r21 they came 3.7
+  to 4.9 ps above the constants (record of run r21, section 4).
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
@@ -522,7 +534,7 @@ change.
 =========
 
 The reference model checks, the unit tests, the four-state simulation and all
-twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r20 the
+twelve bench runs pass at ``FFT_WIDTH`` = 10. In the release run r21 the
 sign-off command's bench, coverage (99.24% lines, 99.18% branches), mutants
 (28 of 30, 19 of 20 in control), equivalence, gate simulation (every test
 from three random starts and from all ones on the synthesized and final

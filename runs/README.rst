@@ -37,6 +37,7 @@ r17    9609651  sign-off   10     +6.3       0.0          +6.1    0         0   
 r18    72138c2  sign-off   10     +2.6       0.0          +5.2    0         0      279.7 x 166.3
 r19    62a6325  sign-off   10     +11.9      0.0          +5.1    0         9      279.7 x 166.3
 r20    9fc417f  sign-off   10     +17.5      0.0          +1.4    0         0      279.7 x 166.3
+r21    c746a09  sign-off   10     +18.9      0.0          +2.0    0         0      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
 Each run has one note below, and its record holds the detail. WNS and TNS
@@ -121,7 +122,7 @@ r19
    net's slew (record of run r19). The trials that chose its changes have a
    record and no row.
 r20
-   Release 1.1. ``make signoff SIGNOFF_ARGS=--record`` on commit 93648ba
+   Release candidate. ``make signoff SIGNOFF_ARGS=--record`` on commit 93648ba
    (ECO round on sign-off's hold only, slew swaps with a stop, setup swaps
    to 15 ps), stopped by the round's new slew check on one ``scan_en`` net
    at FF, and restarted at the global-route stage on commit 9fc417f (slew
@@ -129,3 +130,11 @@ r20
    exited 0; func setup +17.5 ps at SS after 54 SLVT swaps, hold +1.4 ps at
    FF, no ECO cell (record of run r20, with the trial of the round on run
    r19's routed database).
+r21
+   Release 1.1. ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+   commit c746a09 from an empty build folder, with no stop: ``SIGNOFF
+   PASS``, every project check passed, ``make`` exited 0 in 3 h 26 min.
+   Databases byte for byte run r20's up to the clock tree; func setup +18.9
+   ps at SS after 54 SLVT swaps, hold +2.0 ps at FF, worst slew 313.0 ps at
+   FF after one slew swap, no ECO cell (record of run r21, with the shift
+   balance's offsets measured on runs r17, r20 and r21).
