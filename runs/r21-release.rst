@@ -109,7 +109,8 @@ The slew at FF stands 7.0 ps under the limit on the ``scan_en`` net into
 the local gates' test-enable pins (93 loads, 92 of them SE pins), after
 the ECO round swapped its BUFx24 driver to SLVT; in run r20 the worst at
 FF was 282.9 ps on the same net and no swap was needed. The global-route
-stage's repair had read both runs' net alike; the routed wires differ. On
+stage's figures were the same in both runs (section 1); the routed wires
+differ. On
 the flow's own extraction of the detailed route, before the swap, the pin
 read 314.6 ps at FF with the driver's output at 19.1 ps: the wire sets
 the slew, so a swap of the driver moves it little and only a split of the
