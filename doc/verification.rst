@@ -413,7 +413,7 @@ change.
   of the chain cell needs them measured again, and nothing in the flow
   checks them (IQC design review, UR-6). ``scripts/shift_medians.tcl``
   measures them on a build's databases; it is a measurement, not a
-  check, and runs in no make target. On runs r20 and r21 they came 3.7
+  check, and runs in no make target. On runs r20 and r21 they came 3.6
   to 4.9 ps above the constants (record of run r21, section 4).
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)

@@ -146,7 +146,7 @@ r21    +8.8 / +2.4 ps         +5.7 / +3.5 ps         -3.1 / +1.1 ps
 
 The constants (-8.0 and -2.5 ps) are run r17's routed offsets. Runs r20
 and r21 had the same balance (byte-for-byte databases up to the clock
-tree, the same chain cells), and their routing gave offsets 3.7 to 4.9 ps
+tree, the same chain cells), and their routing gave offsets 3.6 to 4.9 ps
 higher, which left ``rx_clk`` 4.8 and 5.7 ps and ``cfg_clk`` 3.6 and 3.5
 ps after ``core_clk`` at FF. Shift hold after routing met sign-off in
 both (+1.4 and +2.0 ps at FF, func and shift alike). The offsets are one

@@ -36,10 +36,10 @@ if {[info exists ::env(SPEF)]} {
     error "shift_medians: no file $::env(SPEF)"
   }
   read_spef $::env(SPEF)
-  set source "extracted ([file tail $::env(SPEF)])"
+  set parasitics "extracted ([file tail $::env(SPEF)])"
 } else {
   estimate_placement
-  set source "placement estimate"
+  set parasitics "placement estimate"
 }
 
 set medians {}
@@ -53,7 +53,7 @@ foreach domain {core_clk rx_clk cfg_clk} {
                                  [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-puts "shift_medians: [file tail $::env(ODB)], FF, $source"
+puts "shift_medians: [file tail $::env(ODB)], FF, $parasitics"
 puts [format "%-9s %7s %9s %9s %9s %12s" domain sinks median earliest latest "- core_clk"]
 set core [lindex [dict get $medians core_clk] 1]
 dict for {domain figures} $medians {
