@@ -74,7 +74,9 @@ module iqc #(
   logic           coef_port_reset;
   logic           sym_port_reset;
   logic           cfg_reset;
-  logic           port_reset_n;
+  logic           rx_run_core;
+  logic           port_cfg_reset;
+  logic           core_run_cfg;
   logic           port_reset;
   logic           fifo_write_reset;
   logic           fifo_read_reset;
@@ -249,11 +251,19 @@ module iqc #(
     .reset   (rx_reset)
   );
 
-  iqc_reset_sync u_reset_rx_core (
-    .clk     (core_root_clk),
-    .reset_n (rx_rst_n),
-    .reset   (rx_reset_core)
+  // rx_rst_n reaches the core logic as a term of the frame cut, so it is
+  // synchronized in both edges there. An asynchronous rise would reach the
+  // cut's flops on either side of one core_clk edge.
+  iqc_sync #(
+    .WIDTH (1)
+  ) u_reset_rx_core (
+    .clk      (core_root_clk),
+    .reset    (1'b0),
+    .async_in (rx_rst_n),
+    .sync_out (rx_run_core)
   );
+
+  assign rx_reset_core = ~rx_run_core;
 
   iqc_reset_sync u_reset_core_rx (
     .clk     (rx_root_clk),
@@ -267,16 +277,25 @@ module iqc #(
     .reset   (cfg_reset)
   );
 
-  // The AXI port is held by either pin. The pins are combined ahead of one
-  // synchronizer, so that each handshake output has a single gate after its
-  // flop.
-  assign port_reset_n = cfg_rst_n & core_rst_n;
-
+  // The AXI port is held by either pin. core_rst_n leaves the registers and
+  // the master running, so it holds the port only from a cfg_clk edge, to
+  // keep the master and the port agreed on every handshake.
   iqc_reset_sync u_reset_port (
     .clk     (cfg_root_clk),
-    .reset_n (port_reset_n),
-    .reset   (port_reset)
+    .reset_n (cfg_rst_n),
+    .reset   (port_cfg_reset)
   );
+
+  iqc_sync #(
+    .WIDTH (1)
+  ) u_reset_core_cfg (
+    .clk      (cfg_root_clk),
+    .reset    (1'b0),
+    .async_in (core_rst_n),
+    .sync_out (core_run_cfg)
+  );
+
+  assign port_reset = port_cfg_reset | ~core_run_cfg;
 
   // The coefficient and symbol handshakes have synchronizers of their own
   // beside their pins. The core synchronizer drives every core register and

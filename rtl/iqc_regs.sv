@@ -115,9 +115,10 @@ module iqc_regs (
     end
   end
 
-  // port_reset follows either reset pin through one synchronizer and holds
-  // every handshake output low through one gate, so that nothing is taken in
-  // the cycle a reset pin falls.
+  // port_reset holds every handshake output low. Its rise from core_rst_n
+  // comes at a clk edge, so the master sees each handshake that the accept
+  // terms below take. Its rise from cfg_rst_n is asynchronous, and cfg_reset
+  // then clears every flop that those terms feed.
   assign awready = write_ready & ~port_reset;
   assign wready  = write_ready & ~port_reset;
 

@@ -122,6 +122,8 @@ module iqc_sequencer (
   // ==========================================================================
 
   // The derotator never stalls, so every word is read as soon as it is seen.
+  // rx_reset is a term of the read, the word decision and the cut, whose flops
+  // it does not clear, so it must change only at clk edges.
   assign fifo_read = fifo_not_empty & front_enable & ~reset & ~rx_reset;
 
   always_ff @(posedge clk) begin
