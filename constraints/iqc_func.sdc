@@ -126,8 +126,8 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n cfg_rst_n}]
 # A port stops within one period of its own reset pin falling, so the
 # synchronized reset gates the readies and valids directly. The path from a
 # pin to such an output is bounded by the output's clock period, its output
-# budget included. core_rst_n holds the AXI side through a clocked
-# synchronizer, so it has no path to these outputs.
+# budget included. The core reset holds the AXI side through a clocked
+# synchronizer, so core_rst_n has no path to these outputs.
 set core_handshakes [get_ports {coef_ready sym_valid}]
 set axi_handshakes  [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid}]
 set_max_delay 941  -ignore_clock_latency -from [get_ports core_rst_n] -to $core_handshakes

@@ -74,9 +74,8 @@ module iqc #(
   logic           coef_port_reset;
   logic           sym_port_reset;
   logic           cfg_reset;
-  logic           rx_run_core;
   logic           port_cfg_reset;
-  logic           core_run_cfg;
+  logic           port_core_hold;
   logic           port_reset;
   logic           fifo_write_reset;
   logic           fifo_read_reset;
@@ -251,19 +250,17 @@ module iqc #(
     .reset   (rx_reset)
   );
 
-  // rx_rst_n reaches the core logic as a term of the frame cut, so it is
-  // synchronized in both edges there. An asynchronous rise would reach the
-  // cut's flops on either side of one core_clk edge.
+  // The rx reset is a term of the sequencer's frame cut, whose flops it does
+  // not clear, so the core takes it through a clocked synchronizer. An
+  // asynchronous rise would reach those flops on either side of one edge.
   iqc_sync #(
     .WIDTH (1)
   ) u_reset_rx_core (
     .clk      (core_root_clk),
     .reset    (1'b0),
-    .async_in (rx_rst_n),
-    .sync_out (rx_run_core)
+    .async_in (rx_reset),
+    .sync_out (rx_reset_core)
   );
-
-  assign rx_reset_core = ~rx_run_core;
 
   iqc_reset_sync u_reset_core_rx (
     .clk     (rx_root_clk),
@@ -277,9 +274,9 @@ module iqc #(
     .reset   (cfg_reset)
   );
 
-  // The AXI port is held by either pin. core_rst_n leaves the registers and
-  // the master running, so it holds the port only from a cfg_clk edge, to
-  // keep the master and the port agreed on every handshake.
+  // The AXI port is held by either reset. The core reset leaves the
+  // registers and the master running, so it holds the port only from a
+  // cfg_clk edge, to keep the master and the port agreed on every handshake.
   iqc_reset_sync u_reset_port (
     .clk     (cfg_root_clk),
     .reset_n (cfg_rst_n),
@@ -291,11 +288,11 @@ module iqc #(
   ) u_reset_core_cfg (
     .clk      (cfg_root_clk),
     .reset    (1'b0),
-    .async_in (core_rst_n),
-    .sync_out (core_run_cfg)
+    .async_in (core_reset),
+    .sync_out (port_core_hold)
   );
 
-  assign port_reset = port_cfg_reset | ~core_run_cfg;
+  assign port_reset = port_cfg_reset | port_core_hold;
 
   // The coefficient and symbol handshakes have synchronizers of their own
   // beside their pins. The core synchronizer drives every core register and

@@ -115,6 +115,11 @@ from   = ["u_rx_fifo.memory*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_rx.u_stage2"]
+reason = "rx reset, taken by the core through a clocked synchronizer for the frame cut"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "rx_rst_n", "cfg_rst_n"]
 modes  = ["func"]
