@@ -9,8 +9,15 @@ module control_tb #(
 );
 
   localparam real CORE_PERIOD  = 0.941;
+  localparam real CFG_PERIOD   = 2.0 * CORE_PERIOD;
   localparam int  IDLE_CYCLES  = 300;
   localparam int  GAP_FLUSH    = 2048;
+  localparam real MASTER_DELAY = 1.2;
+  localparam int  LATE_WAIT    = 32;
+
+  // A cut frame is padded at full rate within 256 cycles, the timeout runs
+  // from its end, and GAP_FLUSH covers the three flush blocks and the drain.
+  localparam int  CUT_BUSY_LIMIT = 256 + IDLE_CYCLES + GAP_FLUSH;
 
   // Ports
   logic         core_clk;
@@ -393,6 +400,107 @@ module control_tb #(
     end
   end
 
+  // AXI master view
+  logic        seen_awready;
+  logic        seen_wready;
+  logic        seen_bvalid;
+  logic [1:0]  seen_bresp;
+  logic        seen_arready;
+  logic        seen_rvalid;
+  logic [1:0]  seen_rresp;
+  logic [31:0] seen_rdata;
+  logic        core_pin_last;
+  int          core_edges      = 100;
+  int          edge_number;
+  int          writes_open     = 0;
+  int          reads_open      = 0;
+  int          write_responses = 0;
+  int          read_responses  = 0;
+
+  // The master's inputs arrive MASTER_DELAY after the outputs change, as the
+  // output budget allows. It looks at them only at rising cfg_clk edges, so
+  // its view at an edge is the output MASTER_DELAY ahead of that edge.
+  always @(posedge cfg_clk) begin
+    #(CFG_PERIOD - MASTER_DELAY);
+    seen_awready = cfg_awready;
+    seen_wready  = cfg_wready;
+    seen_bvalid  = cfg_bvalid;
+    seen_bresp   = cfg_bresp;
+    seen_arready = cfg_arready;
+    seen_rvalid  = cfg_rvalid;
+    seen_rresp   = cfg_rresp;
+    seen_rdata   = cfg_rdata;
+  end
+
+  // Rising cfg_clk edges since core_rst_n last changed, which is never at an
+  // edge
+  always @(posedge cfg_clk) begin
+    if (core_rst_n !== core_pin_last) begin
+      core_edges = 1;
+    end else begin
+      core_edges = core_edges + 1;
+    end
+    core_pin_last = core_rst_n;
+  end
+
+  task automatic compare_handshake(input string channel, input logic block_view, input logic master_view);
+    if (block_view !== master_view) begin
+      $display("control_tb: %s handshake %b at the block, %b at the master, cfg_clk edge %0d after core_rst_n %s",
+               channel, block_view, master_view, edge_number, core_rst_n ? "rose" : "fell");
+      errors = errors + 1;
+    end
+  endtask
+
+  // Sampled just before each rising cfg_clk edge. core_rst_n alone holds the
+  // port from the fourth edge after its fall to the third after its rise.
+  always @(negedge cfg_clk) begin
+    #(CFG_PERIOD / 2.0 - 0.05);
+    edge_number = ((core_rst_n !== core_pin_last) ? 0 : core_edges) + 1;
+    if (cfg_rst_n !== 1'b1) begin
+      writes_open = 0;
+      reads_open  = 0;
+    end else begin
+      compare_handshake("write address", cfg_awvalid & cfg_awready, cfg_awvalid & seen_awready);
+      compare_handshake("write data", cfg_wvalid & cfg_wready, cfg_wvalid & seen_wready);
+      compare_handshake("write response", cfg_bvalid & cfg_bready, seen_bvalid & cfg_bready);
+      compare_handshake("read address", cfg_arvalid & cfg_arready, cfg_arvalid & seen_arready);
+      compare_handshake("read response", cfg_rvalid & cfg_rready, seen_rvalid & cfg_rready);
+      if (((core_rst_n === 1'b0) && (edge_number >= 4)) || ((core_rst_n === 1'b1) && (edge_number <= 3))) begin
+        if ({cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid} !== 5'b00000) begin
+          $display("control_tb: AXI ready or valid high at cfg_clk edge %0d after core_rst_n %s", edge_number,
+                   core_rst_n ? "rose" : "fell");
+          errors = errors + 1;
+        end
+      end
+
+      // Transfers as the master counts them
+      if (seen_bvalid && cfg_bready) begin
+        write_responses = write_responses + 1;
+        if (writes_open == 0) begin
+          $display("control_tb: write response with no write open at %0.3f ns", $realtime);
+          errors = errors + 1;
+        end else begin
+          writes_open = writes_open - 1;
+        end
+      end
+      if (seen_rvalid && cfg_rready) begin
+        read_responses = read_responses + 1;
+        if (reads_open == 0) begin
+          $display("control_tb: read response with no read open at %0.3f ns", $realtime);
+          errors = errors + 1;
+        end else begin
+          reads_open = reads_open - 1;
+        end
+      end
+      if (cfg_awvalid && cfg_wvalid && seen_awready && seen_wready) begin
+        writes_open = writes_open + 1;
+      end
+      if (cfg_arvalid && seen_arready) begin
+        reads_open = reads_open + 1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Drivers
   // ==========================================================================
@@ -571,105 +679,15 @@ module control_tb #(
   // Sequence
   // ==========================================================================
 
-  initial begin
-    int  seed;
-    int  rx_period_ps;
+  task automatic run_sequence();
     int  cut_expected;
     int  drop_expected;
     int  sym_expected;
     int  frames_before;
     logic [31:0] stray_before;
 
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("rx_period_ps=%d", rx_period_ps)) begin
-      rx_period_ps = 1136;
-    end
-    void'($urandom(seed));
-    rx_period = rx_period_ps / 1000.0;
-    $display("control_tb: rx period %.3f ns", rx_period);
-
-    errors          = 0;
-    gap_worst       = 0;
-    block_id        = 1;
-    coef_transfers  = 0;
-    sym_words       = 0;
-    data_frames     = 0;
-    packets_started = 0;
-    cut_expected    = 0;
-    drop_expected   = 0;
-    last_word_cycle = 0;
-    frame_word      = 0;
-    frame_padding   = 1'b0;
-    frame_data_kind = 1'b0;
-    frame_cut       = 1'b0;
-    swap_tagged     = 1'b0;
-    set_complete_history = '0;
-    coef_ready_last = 1'b0;
-    coef_taken      = 1'b0;
-    reset_last      = 1'b0;
-    rx_reset_last   = 1'b0;
-    busy_last       = 1'b0;
-    previous_frame_flush = 1'b1;
-    frame_end_cycle = 0;
-    flush_starts    = 0;
-    return_start    = -1;
-    return_worst    = 0;
-    returns_seen    = 0;
-    words_lost      = 0;
-    starts_lost     = 0;
-    expected_freq   = 32'h0;
-    expected_phase  = 32'h0;
-    rx_valid    = 1'b0;
-    rx_start    = 1'b0;
-    rx_data     = '0;
-    coef_valid  = 1'b0;
-    coef_pair   = '0;
-    coef_data   = '0;
-    cfg_awvalid = 1'b0;
-    cfg_wvalid  = 1'b0;
-    cfg_arvalid = 1'b0;
-    cfg_bready  = 1'b0;
-    cfg_rready  = 1'b0;
-    cfg_awaddr  = '0;
-    cfg_araddr  = '0;
-    cfg_wdata   = '0;
-    cfg_wstrb   = '0;
-
-    // Power-up reset; the pins fall after time zero, so that the
-    // synchronizers assert from whatever state they start in.
-    core_rst_n  = 1'b1;
-    rx_rst_n    = 1'b1;
-    cfg_rst_n   = 1'b1;
-    #(0.1);
-    core_rst_n  = 1'b0;
-    rx_rst_n    = 1'b0;
-    cfg_rst_n   = 1'b0;
-    core_wait(20);
-    core_rst_n = 1'b1;
-    rx_rst_n   = 1'b1;
-    cfg_rst_n  = 1'b1;
-    expect_gates_closed("after reset");
-    expected_bank = dut.active_bank;
-
-    // Registers and a coefficient set while idle
-    axi_write(12'h008, 32'(IDLE_CYCLES));
-    expected_freq  = 32'h01234567;
-    expected_phase = 32'h89ABCDEF;
-    axi_write(12'h00C, expected_freq);
-    axi_write(12'h010, expected_phase);
-    begin
-      int accepted;
-      offer_coefficients(300, accepted);
-      expect_count(accepted, 256, "words taken from 300 offered");
-    end
-    core_wait(4);
-    if (!dut.set_complete) begin
-      $display("control_tb: set not complete after 256 words");
-      errors = errors + 1;
-    end
-    expect_gates_closed("after a coefficient load");
+    cut_expected  = 0;
+    drop_expected = 0;
 
     // ------------------------------------------------------------------------
     // Packet of five blocks
@@ -910,6 +928,453 @@ module control_tb #(
     if (gap_worst > GAP_FLUSH) begin
       errors = errors + 1;
     end
+  endtask
+
+  // ==========================================================================
+  // rx reset against a frame cut
+  // ==========================================================================
+
+  // Sequencer flops that take a cut
+  function automatic logic [15:0] cut_flop(input string name);
+    case (name)
+      "data_blocks" : return 16'(dut.u_sequencer.data_blocks);
+      "padding"     : return 16'(dut.u_sequencer.padding);
+      "cut_count"   : return dut.u_sequencer.cut_count;
+      "flush_tag"   : return 16'(dut.u_sequencer.u_tag_queue.flush_tag);
+      default       : return 16'd0;
+    endcase
+  endfunction
+
+  task automatic set_cut_flop(input string name, input logic [15:0] value);
+    case (name)
+      "data_blocks" : dut.u_sequencer.data_blocks = value[3:0];
+      "padding"     : dut.u_sequencer.padding = value[0];
+      "cut_count"   : dut.u_sequencer.cut_count = value;
+      "flush_tag"   : dut.u_sequencer.u_tag_queue.flush_tag = value[7:0];
+      default       : ;
+    endcase
+  endtask
+
+  // rx_rst_n falls alone 0.1 ns ahead of a core_clk edge, 100 words into the
+  // first block of a packet. Just after that edge the flop named by split is
+  // set back to its value ahead of the edge, as a flop that missed the fall
+  // would hold. Nothing else changes these flops at that edge, so where the
+  // reset reaches them only through a clocked synchronizer this is no change.
+  task automatic run_rx_reset_split(input string split);
+    logic [31:0] cut_before;
+    logic [31:0] drop_before;
+    logic [31:0] value;
+    logic [15:0] before_edge;
+    logic [15:0] after_edge;
+    logic        reset_before_edge;
+    int          word_before_edge;
+    longint      edge_cycle;
+    real         fall_time;
+    real         low_time;
+    int          frames_before;
+    int          packets_before;
+    int          symbols_before;
+
+    axi_read(12'h038, cut_before);
+    axi_read(12'h034, drop_before);
+    frames_before  = data_frames;
+    packets_before = packets_started;
+    symbols_before = sym_words;
+    low_time       = (16.0 * rx_period > 4.0 * CORE_PERIOD) ? 16.0 * rx_period : 4.0 * CORE_PERIOD;
+
+    fork
+      send_words(block_id, 0, 110, 1'b1);
+      begin
+        while (dut.u_sequencer.frame_word < 8'd100) begin
+          @(negedge core_clk);
+        end
+        #(CORE_PERIOD / 2.0 - 0.1);
+        rx_rst_n  = 1'b0;
+        fall_time = $realtime;
+
+        // State ahead of the edge
+        #(0.05);
+        if ((dut.u_sequencer.state != dut.u_sequencer.ACTIVE) || dut.u_sequencer.padding ||
+            (dut.u_sequencer.data_blocks != 4'd1)) begin
+          $display("control_tb: rx_rst_n fell outside the first block of a packet (state %0d, data_blocks %0d)",
+                   dut.u_sequencer.state, dut.u_sequencer.data_blocks);
+          errors = errors + 1;
+        end
+        word_before_edge  = dut.u_sequencer.frame_word;
+        reset_before_edge = dut.rx_reset_core;
+        before_edge       = cut_flop(split);
+
+        @(posedge core_clk);
+        #(0.01);
+        edge_cycle = core_cycle;
+        after_edge = cut_flop(split);
+        $display("control_tb: rx_rst_n fell at frame word %0d, rx reset %b ahead of the edge", word_before_edge,
+                 reset_before_edge);
+        if (split != "none") begin
+          set_cut_flop(split, before_edge);
+          $display("control_tb: %s was %0d, took %0d at the edge and holds %0d", split, before_edge, after_edge,
+                   cut_flop(split));
+        end
+        if (!reset_before_edge && (after_edge !== before_edge)) begin
+          $display("control_tb: %s changed at the edge with the rx reset still low", split);
+          errors = errors + 1;
+        end
+
+        #(fall_time + low_time - $realtime);
+        rx_rst_n = 1'b1;
+      end
+    join
+    block_id = block_id + 1;
+
+    // The cut packet ends
+    while (dut.busy && (core_cycle - edge_cycle < CUT_BUSY_LIMIT)) begin
+      @(negedge core_clk);
+    end
+    if (dut.busy) begin
+      $display("control_tb: BUSY still set %0d cycles after the cut (state %0d, data_blocks %0d)", CUT_BUSY_LIMIT,
+               dut.u_sequencer.state, dut.u_sequencer.data_blocks);
+      errors = errors + 1;
+    end else begin
+      $display("control_tb: BUSY fell %0d cycles after the cut (limit %0d)", core_cycle - edge_cycle, CUT_BUSY_LIMIT);
+    end
+    axi_read(12'h030, value);
+    if (value[0] !== 1'b0) begin
+      $display("control_tb: STATUS %h after the cut packet", value);
+      errors = errors + 1;
+    end
+    axi_read(12'h038, value);
+    expect_count(value - cut_before, 1, "cuts counted in STAT_CUT");
+    expect_count(data_frames - frames_before, 0, "data frames from the cut block");
+    expect_count(sym_words - symbols_before, 0, "symbol words from the cut block");
+
+    // A later packet is taken
+    symbols_before = sym_words;
+    send_block(block_id);
+    block_id = block_id + 1;
+    wait_idle(6000);
+    core_wait(40);
+    expect_count(packets_started - packets_before, 2, "packet starts, the cut one included");
+    expect_count(data_frames - frames_before, 1, "data frames after the cut");
+    expect_count(sym_words - symbols_before, 224, "symbol words after the cut");
+    axi_read(12'h034, value);
+    expect_count(value - drop_before, 0, "block starts dropped");
+    expect_gates_closed("after the cut packet");
+  endtask
+
+  // ==========================================================================
+  // Late AXI master across a core reset
+  // ==========================================================================
+
+  typedef enum {
+    AT_WRITE_READY,
+    AT_READ_READY,
+    AT_WRITE_RESPONSE,
+    AT_READ_RESPONSE,
+    AT_ONCE
+  } fall_point_t;
+
+  function automatic bit fall_point_seen(input fall_point_t point);
+    case (point)
+      AT_WRITE_READY    : return cfg_awready === 1'b1;
+      AT_READ_READY     : return cfg_arready === 1'b1;
+      AT_WRITE_RESPONSE : return (cfg_bvalid === 1'b1) && cfg_bready;
+      AT_READ_RESPONSE  : return (cfg_rvalid === 1'b1) && cfg_rready;
+      default           : return 1'b1;
+    endcase
+  endfunction
+
+  // core_rst_n falls just after the core_clk edge halfway through the first
+  // cfg_clk cycle that begins with the point, for its minimum low time
+  // (IQC interface specification, section 4)
+  task automatic core_reset_at(input fall_point_t point);
+    real low_time;
+
+    low_time = (16.0 * CORE_PERIOD > 4.0 * rx_period) ? 16.0 * CORE_PERIOD : 4.0 * rx_period;
+    do begin
+      @(posedge cfg_clk);
+      #(0.15);
+    end while (!fall_point_seen(point));
+    #(CORE_PERIOD - 0.15 + 0.02);
+    core_rst_n = 1'b0;
+    #(low_time);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The late master drives just after each rising cfg_clk edge and decides at
+  // the edge from its own view. Its response ready rises response_wait edges
+  // after the request is taken (0: high throughout) and stays high.
+  task automatic late_write(input logic [11:0] address, input logic [31:0] data, input int response_wait);
+    int edges;
+    bit taken;
+    bit answered;
+
+    @(posedge cfg_clk);
+    #(0.1);
+    cfg_awaddr  = address;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_awvalid = 1'b1;
+    cfg_wvalid  = 1'b1;
+    cfg_bready  = (response_wait == 0);
+    edges       = 0;
+    taken       = 1'b0;
+    while (!taken && (edges < LATE_WAIT)) begin
+      @(posedge cfg_clk);
+      edges = edges + 1;
+      taken = seen_awready && seen_wready;
+    end
+    #(0.1);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    if (!taken) begin
+      $display("control_tb: write to %h not taken in %0d cfg_clk cycles", address, LATE_WAIT);
+      errors = errors + 1;
+      return;
+    end
+
+    edges    = 0;
+    answered = 1'b0;
+    while (!answered && (edges < LATE_WAIT)) begin
+      if (edges >= response_wait) begin
+        cfg_bready = 1'b1;
+      end
+      @(posedge cfg_clk);
+      edges    = edges + 1;
+      answered = seen_bvalid && cfg_bready;
+      #(0.1);
+    end
+    if (!answered) begin
+      $display("control_tb: no response in %0d cfg_clk cycles to the write to %h that the master saw taken",
+               LATE_WAIT, address);
+      errors = errors + 1;
+    end else if (seen_bresp !== 2'b00) begin
+      $display("control_tb: write to %h answered %b", address, seen_bresp);
+      errors = errors + 1;
+    end
+    cfg_bready = 1'b1;
+  endtask
+
+  task automatic late_read(input logic [11:0] address, input int response_wait, output logic [31:0] data);
+    int edges;
+    bit taken;
+    bit answered;
+
+    data = 32'h0;
+    @(posedge cfg_clk);
+    #(0.1);
+    cfg_araddr  = address;
+    cfg_arvalid = 1'b1;
+    cfg_rready  = (response_wait == 0);
+    edges       = 0;
+    taken       = 1'b0;
+    while (!taken && (edges < LATE_WAIT)) begin
+      @(posedge cfg_clk);
+      edges = edges + 1;
+      taken = seen_arready;
+    end
+    #(0.1);
+    cfg_arvalid = 1'b0;
+    if (!taken) begin
+      $display("control_tb: read of %h not taken in %0d cfg_clk cycles", address, LATE_WAIT);
+      errors = errors + 1;
+      return;
+    end
+
+    edges    = 0;
+    answered = 1'b0;
+    while (!answered && (edges < LATE_WAIT)) begin
+      if (edges >= response_wait) begin
+        cfg_rready = 1'b1;
+      end
+      @(posedge cfg_clk);
+      edges    = edges + 1;
+      answered = seen_rvalid && cfg_rready;
+      if (answered) begin
+        data = seen_rdata;
+      end
+      #(0.1);
+    end
+    if (!answered) begin
+      $display("control_tb: no response in %0d cfg_clk cycles to the read of %h that the master saw taken",
+               LATE_WAIT, address);
+      errors = errors + 1;
+    end else if (seen_rresp !== 2'b00) begin
+      $display("control_tb: read of %h answered %b", address, seen_rresp);
+      errors = errors + 1;
+    end
+    cfg_rready = 1'b1;
+  endtask
+
+  // A write of NCO_FREQ around a core reset: answered once, and written
+  task automatic late_write_case(input string name, input fall_point_t point, input int response_wait,
+                                 input logic [31:0] data);
+    int responses_before;
+
+    responses_before = write_responses;
+    fork
+      begin
+        if (point == AT_ONCE) begin
+          wait (core_rst_n === 1'b0);
+          repeat (4) @(posedge cfg_clk);
+        end
+        late_write(12'h00C, data, response_wait);
+      end
+      core_reset_at(point);
+    join
+    repeat (16) @(posedge cfg_clk);
+    expect_count(write_responses - responses_before, 1, {"write responses, ", name});
+    expect_count(writes_open, 0, {"writes unanswered, ", name});
+    writes_open = 0;
+    expect_register(12'h00C, data, {"NCO_FREQ, ", name});
+  endtask
+
+  // A read of NCO_PHASE around a core reset: answered once, with its value
+  task automatic late_read_case(input string name, input fall_point_t point, input int response_wait);
+    int          responses_before;
+    logic [31:0] data;
+
+    responses_before = read_responses;
+    fork
+      late_read(12'h010, response_wait, data);
+      core_reset_at(point);
+    join
+    repeat (16) @(posedge cfg_clk);
+    expect_count(read_responses - responses_before, 1, {"read responses, ", name});
+    expect_count(reads_open, 0, {"reads unanswered, ", name});
+    reads_open = 0;
+    if (data !== expected_phase) begin
+      $display("control_tb: NCO_PHASE read as %h, expected %h, %s", data, expected_phase, name);
+      errors = errors + 1;
+    end
+  endtask
+
+  task automatic run_axi_late_master();
+    late_write_case("write taken at the fall", AT_WRITE_READY, 0, 32'h5A000001);
+    late_write_case("write taken at the fall, bready in the hold", AT_WRITE_READY, 6, 32'h5A000002);
+    late_write_case("write response at the fall", AT_WRITE_RESPONSE, 1, 32'h5A000003);
+    late_write_case("write offered in the hold", AT_ONCE, 0, 32'h5A000004);
+    late_read_case("read taken at the fall", AT_READ_READY, 0);
+    late_read_case("read taken at the fall, rready in the hold", AT_READ_READY, 6);
+    late_read_case("read response at the fall", AT_READ_RESPONSE, 1);
+    expect_gates_closed("after the core resets");
+  endtask
+
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int    seed;
+    int    rx_period_ps;
+    string test_name;
+    string split;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "sequence";
+    end
+    if (!$value$plusargs("split=%s", split)) begin
+      split = "none";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("rx_period_ps=%d", rx_period_ps)) begin
+      rx_period_ps = 1136;
+    end
+    void'($urandom(seed));
+    rx_period = rx_period_ps / 1000.0;
+    $display("control_tb: test %s, rx period %.3f ns", test_name, rx_period);
+
+    errors          = 0;
+    gap_worst       = 0;
+    block_id        = 1;
+    coef_transfers  = 0;
+    sym_words       = 0;
+    data_frames     = 0;
+    packets_started = 0;
+    last_word_cycle = 0;
+    frame_word      = 0;
+    frame_padding   = 1'b0;
+    frame_data_kind = 1'b0;
+    frame_cut       = 1'b0;
+    swap_tagged     = 1'b0;
+    set_complete_history = '0;
+    coef_ready_last = 1'b0;
+    coef_taken      = 1'b0;
+    reset_last      = 1'b0;
+    rx_reset_last   = 1'b0;
+    busy_last       = 1'b0;
+    previous_frame_flush = 1'b1;
+    frame_end_cycle = 0;
+    flush_starts    = 0;
+    return_start    = -1;
+    return_worst    = 0;
+    returns_seen    = 0;
+    words_lost      = 0;
+    starts_lost     = 0;
+    expected_freq   = 32'h0;
+    expected_phase  = 32'h0;
+    rx_valid    = 1'b0;
+    rx_start    = 1'b0;
+    rx_data     = '0;
+    coef_valid  = 1'b0;
+    coef_pair   = '0;
+    coef_data   = '0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_bready  = 1'b0;
+    cfg_rready  = 1'b0;
+    cfg_awaddr  = '0;
+    cfg_araddr  = '0;
+    cfg_wdata   = '0;
+    cfg_wstrb   = '0;
+
+    // Power-up reset; the pins fall after time zero, so that the
+    // synchronizers assert from whatever state they start in.
+    core_rst_n  = 1'b1;
+    rx_rst_n    = 1'b1;
+    cfg_rst_n   = 1'b1;
+    #(0.1);
+    core_rst_n  = 1'b0;
+    rx_rst_n    = 1'b0;
+    cfg_rst_n   = 1'b0;
+    core_wait(20);
+    core_rst_n = 1'b1;
+    rx_rst_n   = 1'b1;
+    cfg_rst_n  = 1'b1;
+    expect_gates_closed("after reset");
+    expected_bank = dut.active_bank;
+
+    // Registers and a coefficient set while idle
+    axi_write(12'h008, 32'(IDLE_CYCLES));
+    expected_freq  = 32'h01234567;
+    expected_phase = 32'h89ABCDEF;
+    axi_write(12'h00C, expected_freq);
+    axi_write(12'h010, expected_phase);
+    begin
+      int accepted;
+      offer_coefficients(300, accepted);
+      expect_count(accepted, 256, "words taken from 300 offered");
+    end
+    core_wait(4);
+    if (!dut.set_complete) begin
+      $display("control_tb: set not complete after 256 words");
+      errors = errors + 1;
+    end
+    expect_gates_closed("after a coefficient load");
+
+    case (test_name)
+      "sequence"        : run_sequence();
+      "rx_reset_split"  : run_rx_reset_split(split);
+      "axi_late_master" : run_axi_late_master();
+      default : begin
+        $display("control_tb: unknown test %s", test_name);
+        errors = errors + 1;
+      end
+    endcase
+
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

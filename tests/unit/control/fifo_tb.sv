@@ -40,6 +40,7 @@ module fifo_tb;
   logic [41:0] expected [$];
   logic [41:0] popped;
   logic        check_pending;
+  logic        read_reset_last;
   logic        armed;
   logic        overflow_event;
   logic        word_lost;
@@ -60,7 +61,15 @@ module fifo_tb;
   iqc_reset_sync u_reset_rx      (.clk (rx_clk),   .reset_n (rx_rst_n),   .reset (rx_reset));
   iqc_reset_sync u_reset_core_rx (.clk (rx_clk),   .reset_n (core_rst_n), .reset (core_reset_rx));
   iqc_reset_sync u_reset_core    (.clk (core_clk), .reset_n (core_rst_n), .reset (core_reset));
-  iqc_reset_sync u_reset_rx_core (.clk (core_clk), .reset_n (rx_rst_n),   .reset (rx_reset_core));
+
+  iqc_sync #(
+    .WIDTH (1)
+  ) u_reset_rx_core (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .async_in (rx_reset),
+    .sync_out (rx_reset_core)
+  );
 
   assign write_reset = rx_reset | core_reset_rx;
   assign read_reset  = core_reset | rx_reset_core;
@@ -163,6 +172,15 @@ module fifo_tb;
         words_read    = words_read + 1;
       end
     end
+
+    // The read side's reset empties the FIFO. rx_rst_n alone reaches it
+    // through a clocked synchronizer, so the reader takes words written
+    // before the fall until then.
+    if (read_reset && !read_reset_last) begin
+      expected.delete();
+      overflow_event = 1'b0;
+    end
+    read_reset_last = read_reset;
   end
 
   // Sticky overflow flag follows the dropped words
@@ -177,7 +195,8 @@ module fifo_tb;
   // Resets
   // ==========================================================================
 
-  // Pin edges fall between clock edges; both sides empty at the fall.
+  // Pin edges fall between clock edges. The write side stops at the fall,
+  // and so does the read side when core_rst_n falls.
   task automatic pulse_reset(input int which, input int core_cycles, input int rx_cycles);
     real length;
     length = (core_cycles * core_period > rx_cycles * rx_period) ? core_cycles * core_period : rx_cycles * rx_period;
@@ -188,9 +207,11 @@ module fifo_tb;
     if (which != 0) begin
       rx_rst_n = 1'b0;
     end
-    expected.delete();
-    check_pending  = 1'b0;
-    overflow_event = 1'b0;
+    if (which != 1) begin
+      expected.delete();
+      check_pending  = 1'b0;
+      overflow_event = 1'b0;
+    end
     word_lost      = 1'b0;
     resets_done    = resets_done + 1;
     #(length);
@@ -231,6 +252,7 @@ module fifo_tb;
     errors          = 0;
     slow_reader     = 0;
     check_pending   = 1'b0;
+    read_reset_last = 1'b0;
     overflow_event  = 1'b0;
     word_lost       = 1'b0;
     cut_marks       = 0;

@@ -8,10 +8,14 @@ module regs_tb;
 
   localparam real CFG_PERIOD = 1.882;
 
+  logic         core_clk;
+  logic         core_reset;
   logic         cfg_clk;
   logic         cfg_rst_n;
   logic         core_rst_n;
   logic         cfg_reset;
+  logic         port_cfg_reset;
+  logic         port_core_hold;
   logic         port_reset;
 
   logic [11:0]  awaddr;
@@ -58,12 +62,32 @@ module regs_tb;
   // Register model
   logic [31:0]  model [logic [11:0]];
 
+  // Port state at the edges
+  logic [4:0]   outputs_after_edge;
+  bit           cfg_reset_since_edge;
+  logic         core_pin_last;
+  int           core_edges = 100;
+  int           edge_number;
+
   // ==========================================================================
   // Design
   // ==========================================================================
 
-  iqc_reset_sync u_reset_cfg  (.clk (cfg_clk), .reset_n (cfg_rst_n),              .reset (cfg_reset));
-  iqc_reset_sync u_reset_port (.clk (cfg_clk), .reset_n (cfg_rst_n & core_rst_n), .reset (port_reset));
+  iqc_reset_sync u_reset_cfg  (.clk (cfg_clk), .reset_n (cfg_rst_n), .reset (cfg_reset));
+  iqc_reset_sync u_reset_port (.clk (cfg_clk), .reset_n (cfg_rst_n), .reset (port_cfg_reset));
+
+  iqc_reset_sync u_reset_core (.clk (core_clk), .reset_n (core_rst_n), .reset (core_reset));
+
+  iqc_sync #(
+    .WIDTH (1)
+  ) u_reset_core_cfg (
+    .clk      (cfg_clk),
+    .reset    (1'b0),
+    .async_in (core_reset),
+    .sync_out (port_core_hold)
+  );
+
+  assign port_reset = port_cfg_reset | port_core_hold;
 
   iqc_regs dut (
     .clk          (cfg_clk),
@@ -102,9 +126,18 @@ module regs_tb;
     .guard        (guard)
   );
 
+  // core_clk has twice the rate, with every second rising edge on cfg_clk's.
+  // Both toggle in one process, so that coinciding edges share a time step.
   initial begin
-    cfg_clk = 1'b0;
-    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+    cfg_clk  = 1'b0;
+    core_clk = 1'b1;
+    forever begin
+      #(CFG_PERIOD / 4.0);
+      core_clk = 1'b0;
+      #(CFG_PERIOD / 4.0);
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+    end
   end
 
   // ==========================================================================
@@ -162,16 +195,41 @@ module regs_tb;
   // Scoreboard
   // ==========================================================================
 
+  // Rising edges since core_rst_n last changed, and the outputs just after
+  // each edge. No reset pin changes within 0.05 ns of an edge.
+  always @(posedge cfg_clk) begin
+    if (core_rst_n !== core_pin_last) begin
+      core_edges = 1;
+    end else begin
+      core_edges = core_edges + 1;
+    end
+    core_pin_last = core_rst_n;
+    #(0.05);
+    outputs_after_edge   = {awready, wready, bvalid, arready, rvalid};
+    cfg_reset_since_edge = !cfg_rst_n;
+  end
+
   // Sampled just before the rising edge, after any reset pin change of the
   // cycle, so that the values are those that the edge takes.
   always @(negedge cfg_clk) begin
     logic [31:0] mask;
     #(CFG_PERIOD / 2.0 - 0.05);
-    if (!cfg_rst_n || !core_rst_n) begin
+
+    // cfg_rst_n holds the outputs at once. core_rst_n alone holds them from
+    // the fourth edge after its fall to the third after its rise, and only
+    // ever from an edge, so that a master sees each handshake that the port
+    // takes.
+    edge_number = ((core_rst_n !== core_pin_last) ? 0 : core_edges) + 1;
+    if (!cfg_rst_n || (!core_rst_n && (edge_number >= 4)) || (core_rst_n && (edge_number <= 3))) begin
       if (awready || wready || arready || bvalid || rvalid) begin
-        $display("regs_tb: handshake output high in reset at %0t", $time);
+        $display("regs_tb: handshake output high in reset at %0t, cfg_clk edge %0d after core_rst_n %s", $time,
+                 edge_number, core_rst_n ? "rose" : "fell");
         errors = errors + 1;
       end
+    end
+    if (!cfg_reset_since_edge && ({awready, wready, bvalid, arready, rvalid} !== outputs_after_edge)) begin
+      $display("regs_tb: handshake output changed between edges at %0t", $time);
+      errors = errors + 1;
     end
     if (awready !== wready) begin
       $display("regs_tb: awready and wready differ at %0t", $time);
@@ -240,6 +298,7 @@ module regs_tb;
 
   // A cfg reset loses what is in flight and restores the reset values
   always @(negedge cfg_rst_n) begin
+    cfg_reset_since_edge = 1'b1;
     model_reset();
     write_expected.delete();
     read_expected.delete();

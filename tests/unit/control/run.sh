@@ -57,7 +57,8 @@ if build_bench fifo fifo_tb $here/fifo_tb.sv rtl/iqc_rx_fifo.sv rtl/iqc_sync.sv 
 fi
 
 # AXI4-Lite slave and registers
-if build_bench regs regs_tb $here/regs_tb.sv rtl/iqc_regs.sv rtl/iqc_reset_sync.sv tb/cells/asap7_cells.v; then
+if build_bench regs regs_tb $here/regs_tb.sv rtl/iqc_regs.sv rtl/iqc_reset_sync.sv rtl/iqc_sync.sv \
+    tb/cells/asap7_cells.v; then
   for seed in 1 2 3; do
     run_bench regs regs_tb +seed=$seed
   done
@@ -71,6 +72,14 @@ if build_bench control control_tb $here/control_tb.sv rtl/iqc.sv rtl/iqc_rx_fifo
   for period in 1136 941 1100; do
     run_bench control control_tb +seed=1 +rx_period_ps=$period
   done
+
+  # rx_rst_n against a frame cut, with each cut flop in turn missing the fall
+  for split in none data_blocks padding cut_count flush_tag; do
+    run_bench control control_tb +test=rx_reset_split +split=$split
+  done
+
+  # core_rst_n in a handshake cycle of a master that sees the outputs late
+  run_bench control control_tb +test=axi_late_master
 fi
 
 # The same bench on the datapath units, at both ends of FFT_WIDTH
