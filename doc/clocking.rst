@@ -316,9 +316,9 @@ of hold slack at SS (130.7 to 201.5 ps at FF).
 
 An enable rises at least one cycle before the region's first valid sample
 and falls one edge after its last output, so that the region's valid flops
-return to 0 before the gate closes. The coef region is also enabled while a
-coefficient load is in progress, while the capture flop sees ``coef_valid``,
-and while a register copy is pending. ``coef_ready`` is low whenever the coef
+return to 0 before the gate closes. The coef region is also enabled from
+the first word written to the store until the set is complete, while the
+capture flop sees ``coef_valid``, and while a register copy is pending. ``coef_ready`` is low whenever the coef
 gate is closed and falls one cycle before it closes.
 
 3.8 Landing path of the derotator

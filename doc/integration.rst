@@ -374,8 +374,8 @@ lost, and the demapper must accept ``sym_data`` in every cycle in which
 block start arrives within ``IDLE_TIMEOUT`` core cycles, and the next
 packet's first block start must come at least ``IDLE_TIMEOUT`` plus 2,048
 core cycles after the last word of the packet (2,304 core cycles at the
-reset value). A block start inside that gap is dropped with its block and
-counted. Register writes take effect at the next packet start.
+reset value). After the timeout a block start is dropped with its block and
+counted until ``BUSY`` falls, which the gap always covers. Register writes take effect at the next packet start.
 
 The SoC follows the block through the status registers (``STATUS``,
 ``STAT_DROP``, ``STAT_CUT``, ``STAT_STRAY``), read live from the core. The

@@ -157,9 +157,13 @@ after the 256th transfer until the swap, so that 256 transfers in consecutive
 cycles are all taken and a 257th never is. It rises no earlier than the second
 cycle after the swap. ``coef_ready`` is also low while ``core_rst_n`` is low or
 its synchronized release is pending, whenever the coefficient region's clock
-gate is closed, and in the cycle before the gate closes. While the region is
-closed, ``coef_ready`` rises at the earliest in the second cycle after
-``coef_valid`` is first high.
+gate is closed, and in the cycle before the gate closes. With ``coef_valid``
+held high and the set incomplete, ``coef_ready`` is high from the second
+cycle after ``coef_valid`` first rises until the set is complete, and at
+once while a packet keeps the region open. A pause of ``coef_valid`` before
+the set's first transfer can leave ``coef_ready`` low for one cycle after
+that transfer. ``coef_valid`` may fall before ``coef_ready``, and a word
+moves only in a cycle in which both are high.
 
 The swap happens when the first block that enters the derotator after the
 set is complete reaches the equalizer. That block can be a data block, a block
@@ -174,8 +178,11 @@ first swap, so a set must be loaded before the first packet.
 See the specification, sections 3.1, 3.8 and 4, for words, frames, packets
 and flush. The core reads the rx FIFO in every cycle in which it holds a word.
 While the FIFO is empty the pipeline waits, so at line rate a block enters
-over about 309 core cycles with idle cycles among its words. ``rx_valid`` is ignored while ``rx_rst_n`` or ``core_rst_n`` is
-low. A word that arrives while the 16-word FIFO is full is lost and sets
+over about 309 core cycles with idle cycles among its words. A word reaches
+the sequencer at the fourth or fifth rising ``core_clk`` edge after the
+``rx_clk`` edge that samples it, and the derotator two edges later. Both are
+one edge later while the front region's clock gate is closed. ``rx_valid``
+is ignored while ``rx_rst_n`` or ``core_rst_n`` is low. A word that arrives while the 16-word FIFO is full is lost and sets
 STATUS bit 3. The next word that enters the FIFO is marked. When the marked
 word arrives inside a frame, that frame is cut as by a block start
 (specification, section 4.1). The marked word is discarded, the frame is
@@ -228,5 +235,7 @@ by one period of their clock less the output budget, and from
 GAP_FLUSH is 2048 core cycles. It covers the three flush blocks (768 cycles at
 full rate), the last data block's passage through the reorder banks, the
 IFFT and the tracker, and its 256-cycle release from the output buffer. The
-control unit bench measures 1,259 cycles from the last word at ``rx_data``
-to the end of the drain, at every ``FFT_WIDTH`` from 10 to 14.
+control unit bench on the datapath units (``run.sh --with-units``) measures
+at most ``IDLE_TIMEOUT`` plus 1,261 core cycles from the last word at
+``rx_data`` to the fall of ``BUSY``, at ``FFT_WIDTH`` 10, 12 and 14, and
+``IDLE_TIMEOUT`` plus 1,272 with ``rx_clk`` at 941 ps.

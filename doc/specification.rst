@@ -339,11 +339,14 @@ phi rounded down. ``sym_data`` carries sample 2u in bits 23:0
 The derotator takes words in frames of 256. A block start (``rx_start``) is
 accepted only at a frame boundary. The words of an accepted block fill one
 frame. Words that arrive at a frame boundary without a block start are
-discarded and counted in ``STAT_STRAY``.
+discarded and counted in ``STAT_STRAY``. Words without a block start that
+arrive during a flush block or the drain count too, unless they belong to a
+dropped block.
 
 A block cut short, by a block start inside a frame, by a word lost in the
-FIFO (IQC interface specification, section 3.3) or by an ``rx_rst_n`` pulse, is completed with zero words at full rate and the whole frame is
-marked as flush. Input is discarded until the frame is complete, and the next
+FIFO (IQC interface specification, section 3.3) or by an ``rx_rst_n`` pulse,
+is completed with zero words at full rate and the whole frame is marked as
+flush. Input is discarded until the frame is complete, and the next
 block start at a frame boundary is accepted. Each cut block is counted in
 ``STAT_CUT``. A block start that arrives during this padding is
 discarded with its block and is not counted.
@@ -361,9 +364,13 @@ At the end of a packet the sequencer feeds three flush blocks of zero words at
 full rate, which push the packet's last blocks through the FFT and IFFT. The
 FFT releases a block after 255 more words and the IFFT after 383 more, and a
 block enters the IFFT only once it is complete in the reorder banks, so the
-last data block needs three blocks behind it. The block is busy until the packet's last data block has been released from the
-output buffer. Block starts that arrive while it is busy after the timeout
-are dropped with their blocks and counted in ``STAT_DROP``. The minimum gap
+last data block needs three blocks behind it. The block is busy until the
+256th read of the packet's last data block (section 3.8) has been issued,
+and ``BUSY`` falls three cycles later. A packet without a data block is busy
+until its third flush block has entered the derotator. Block starts that
+arrive while the block is busy after the timeout are dropped with their
+blocks and counted in ``STAT_DROP``. The 255 words that follow each dropped
+start are discarded without being counted in ``STAT_STRAY``. The minimum gap
 between packets, from the last word of one packet at ``rx_data`` to the next
 block start, is ``IDLE_TIMEOUT`` plus GAP_FLUSH core cycles, with GAP_FLUSH
 given in the interface specification.
