@@ -410,43 +410,67 @@ of two ``DFFASRHQNx1`` flops on the clock of the logic they reset, because no
 ASAP7 scan flop has an asynchronous reset. The pin resets the second stage at
 once, so the synchronizer's output rises without a clock and falls on the
 second edge after the pin rises. The output resets the control flops
-synchronously. Pure datapath registers have no reset. The eight synchronizers
-are listed below.
+synchronously. Pure datapath registers have no reset.
 
-=======================  ========================  ============  ====================================
-Synchronizer             Pin                       Clock         Clears
-=======================  ========================  ============  ====================================
-``u_reset_core``         ``core_rst_n``            ``core_clk``  sequencer, core control, coefficient
-                                                                 state, counters, region enables, rx
-                                                                 FIFO read side
-``u_reset_coef_port``    ``core_rst_n``            ``core_clk``  ``coef_ready``
-``u_reset_sym_port``     ``core_rst_n``            ``core_clk``  ``sym_valid``
-``u_reset_core_rx``      ``core_rst_n``            ``rx_clk``    rx FIFO write side
-``u_reset_rx``           ``rx_rst_n``              ``rx_clk``    rx FIFO write side
-``u_reset_rx_core``      ``rx_rst_n``              ``core_clk``  rx FIFO read side, frame in progress
-``u_reset_cfg``          ``cfg_rst_n``             ``cfg_clk``   registers, pending AXI responses
-``u_reset_port``         ``cfg_rst_n`` AND         ``cfg_clk``   AXI ready and valid outputs, AXI
-                         ``core_rst_n``                          requests
-=======================  ========================  ============  ====================================
+Such an output is sound only where it clears every flop that it reaches, or
+gates a handshake output whose logic it clears. Where a reset pin is a term
+of logic whose flops it does not clear, the reset of the pin's own domain
+passes a clocked two-flop synchronizer (``iqc_sync``) on that logic's clock
+instead, whose output changes only at an edge of that clock. Without it, a
+pin falling just before an edge can reach some flops of one decision at
+that edge and not others. ``rx_rst_n`` cuts the
+frame in progress in the sequencer, whose frame and packet state it does not
+clear, and ``core_rst_n`` holds the AXI port, whose registers and responses it
+does not clear. The nine synchronizers are listed below.
+
+=======================  ================  ============  ==========  ====================================
+Synchronizer             Input             Clock         Assertion   Clears or holds
+=======================  ================  ============  ==========  ====================================
+``u_reset_core``         ``core_rst_n``    ``core_clk``  at once     sequencer, core control, coefficient
+                                                                     state, counters, region enables, rx
+                                                                     FIFO read side
+``u_reset_coef_port``    ``core_rst_n``    ``core_clk``  at once     ``coef_ready``
+``u_reset_sym_port``     ``core_rst_n``    ``core_clk``  at once     ``sym_valid``
+``u_reset_core_rx``      ``core_rst_n``    ``rx_clk``    at once     rx FIFO write side
+``u_reset_core_cfg``     ``u_reset_core``  ``cfg_clk``   clocked     AXI ready and valid outputs, AXI
+                                                                     requests and response hand-over
+``u_reset_rx``           ``rx_rst_n``      ``rx_clk``    at once     rx FIFO write side
+``u_reset_rx_core``      ``u_reset_rx``    ``core_clk``  clocked     rx FIFO read side, frame cut in the
+                                                                     sequencer
+``u_reset_cfg``          ``cfg_rst_n``     ``cfg_clk``   at once     registers, pending AXI responses
+``u_reset_port``         ``cfg_rst_n``     ``cfg_clk``   at once     AXI ready and valid outputs, AXI
+                                                                     requests
+=======================  ================  ============  ==========  ====================================
 
 Each side of the rx FIFO is cleared by the synchronizers of both pins on its
-own clock, so either pin empties both sides. An ``rx_rst_n`` pulse alone also
-cuts the block in progress (IQC block specification, section 4.1).
+own clock, so either pin empties both sides. On ``rx_rst_n`` alone the write
+side stops at once and its pointer returns to zero at the next ``rx_clk``
+edge. That pointer passes the FIFO's own two-flop synchronizer, so it reaches
+the read side at most one cycle ahead of ``u_reset_rx_core``. A word that the
+read side takes in that cycle reaches the sequencer together with the reset
+and is dropped. The FIFO entry written in the cycle of a fall is never read,
+because both pointers restart at zero.
 
-The synchronized reset also gates ``coef_ready``, ``sym_valid``, the AXI
-ready and valid outputs and the rx FIFO write enable directly, so that no
-transfer is accepted from the cycle in which the pin falls. Each handshake
-output is its register combined with a synchronizer output in one gate. The
-core synchronizer drives every core register through a large buffer tree
-and was too slow for ``coef_ready`` and ``sym_valid`` (run r03), so these two
-have synchronizers of their own beside their pins.
+The asynchronous outputs also gate ``coef_ready``, ``sym_valid``, the AXI
+ready and valid outputs on ``cfg_rst_n`` and the rx FIFO write enable
+directly, so that these ports stop within one period of the pin falling.
+The logic behind each of them is cleared by the same pin, so a handshake that
+the other side sees late changes nothing that outlasts the reset. Each
+handshake output is its register combined with synchronizer outputs in one
+or two gates. The core synchronizer drives every core register through a
+large buffer tree and was too slow for ``coef_ready`` and ``sym_valid`` (run
+r03), so these two have synchronizers of their own beside their pins.
 
 The reset pins are asynchronous inputs. OpenSTA is told to follow the
 synchronizers' set and clear arcs, so a path runs from each pin through its
 synchronizers into the logic they reset. Every such path is bounded with
 ``set_max_delay -ignore_clock_latency`` and has no hold check
 (``set_false_path -hold``). The bounds in ``func`` are listed below. Where a
-path ends at an output port, its output delay comes off the bound.
+path ends at an output port, its output delay comes off the bound. The two
+clocked synchronizers take their inputs as ordinary paths: ``u_reset_rx_core``
+as an ``rx_clk`` to ``core_clk`` crossing under the 941 ps crossing bound,
+and ``u_reset_core_cfg`` from ``core_clk``, timed with ``cfg_clk`` as one
+clock.
 
 =============================  ================================  ========  ==========
 From                           To                                Bound     Left at
@@ -456,7 +480,7 @@ From                           To                                Bound     Left 
 ``rx_rst_n``                   every endpoint                    1,136 ps
 ``cfg_rst_n``                  every other endpoint              1,882 ps
 ``core_rst_n``                 ``coef_ready``, ``sym_valid``     941 ps    561 ps
-``core_rst_n``, ``cfg_rst_n``  ``cfg_awready``, ``cfg_wready``,  1,882 ps  882 ps
+``cfg_rst_n``                  ``cfg_awready``, ``cfg_wready``,  1,882 ps  882 ps
                                ``cfg_bvalid``, ``cfg_arready``,
                                ``cfg_rvalid``
 =============================  ================================  ========  ==========
@@ -486,8 +510,10 @@ Full scan is inserted by the layout flow. After the floorplan, every
 ``DFFHQNx1`` is rebuilt as an ``SDFHx1`` scan flop under its own name, on the
 same D, CLK and QN nets, with SE on ``scan_en`` and SI tied to its own D net
 until the chains are stitched. ``SDFHx1`` has only a QN output, so each chain
-inverts at every stage. The reset synchronizers have no scan twin and stay
-outside the chains, as do the memories. Synthesis ties the test enable of its
+inverts at every stage. The asynchronous reset synchronizers have no scan
+twin and stay outside the chains, as do the memories. The two clocked ones
+(``u_reset_rx_core``, ``u_reset_core_cfg``) are ordinary flops and lie in
+the chains like the rx FIFO's synchronizers. Synthesis ties the test enable of its
 own clock gates low, and the flow connects it to ``scan_en``, so that in
 ``shift`` every clock gate is open.
 

@@ -103,7 +103,8 @@ The status gives the run or test that now covers each finding.
      - Synchronizers assert asynchronously and release synchronously, built
        of non-scan flops. The readies and the FIFO write are gated by the
        synchronized reset, and the pin-to-output paths are bounded with
-       ``set_max_delay``.
+       ``set_max_delay``. Where a reset is a term of logic whose flops it
+       does not clear, a clocked synchronizer takes its place (section 5).
      - test=reset_core, test=reset_rx, test=reset_cfg
      - reset runs pass; reset paths meet their bound at placement (run r04);
        every reset path meets its bound in the sign-off run of run r09
@@ -645,3 +646,52 @@ and their databases (record of run r20), with run r21's figures added
      - run r20: +9.8 ps routed, +17.5 ps after 54 swaps; run r21: +10.4
        and +18.9 ps
      - routed aim met; placement aim open
+
+5. Review of the reset logic
+============================
+
+The reset logic of release 1.1 was reviewed against the outcome that the
+IQC interface specification, section 4, gives for each reset alone, with a
+pin that falls at any point of a clock cycle. Each finding was shown by a
+simulation in which one flop, or the master, sees the fall on the other side
+of an edge from the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RS-1
+     - ``rx_rst_n`` falls 0.1 ns before a ``core_clk`` edge at word 100 of
+       a packet's first block. Its synchronizer's output rises at once and
+       is a term of the sequencer's cut, so at that edge ``padding`` and
+       the flush mark can take the cut while ``data_blocks`` does not. The
+       sequencer then waits in DRAIN with ``BUSY`` set until
+       ``core_rst_n``, and drops every later block. The opposite split
+       counts the cut twice.
+     - high
+     - The core takes the rx reset through a clocked two-flop synchronizer
+       (``u_reset_rx_core``), so every flop of the cut sees it at the same
+       edge (IQC clocking, section 5).
+     - control unit bench, ``+test=rx_reset_split`` with four splits
+     - fixed
+   * - RS-2
+     - ``core_rst_n`` falls at the ``core_clk`` edge in the middle of an
+       AXI write's ready cycle. The readies fall inside the block at once,
+       but a master that sees the outputs 1.2 ns late takes the write as
+       done, and the port neither writes the register nor answers. A
+       response taken by the master at that edge is kept by the port and
+       presented again after the release.
+     - high
+     - The core reset holds the AXI port through a clocked two-flop
+       synchronizer on ``cfg_clk`` (``u_reset_core_cfg``), from the third
+       ``cfg_clk`` edge after the fall (IQC interface specification,
+       section 3.1).
+     - control unit bench, ``+test=axi_late_master``; ``regs_tb`` checks
+       that no output changes between edges; ``test=reset_core``
+     - fixed

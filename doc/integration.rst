@@ -173,12 +173,18 @@ Reset           Minimum low time              Outcome of this reset alone
                                               transfers in flight lost
 ==============  ============================  ====================================
 
-No port accepts a transfer from the cycle in which its reset pin falls until
-its synchronized release. This assumes that the pin falls at the start of a
-cycle of the port's clock, as it does from a register of the SoC's reset
-controller. A pin that falls late in a cycle may still let the transfer at
-the edge that ends that cycle through. The paths from each pin are bounded
-by one period of its own domain's clock (IQC clocking, section 5).
+A pin may fall at any time. ``rx_valid`` and the coefficient and symbol
+ports take nothing at an edge one period or more after their reset pin fell.
+A transfer at the edge in between may or may not be taken, and either
+outcome is gone after the release, because the same pin clears the logic
+behind these ports. The AXI port stops at once on ``cfg_rst_n``, which also
+resets the master. ``core_rst_n`` keeps the registers and holds the AXI port
+from the third or fourth ``cfg_clk`` edge after its fall, through a
+synchronizer on ``cfg_clk``, so that the master and the block agree on every
+transfer (IQC interface specification, sections 3.1 and 4). An ``rx_rst_n``
+pulse cuts the block in progress from the second or third ``core_clk`` edge
+after its fall. The paths from each pin are bounded by one period of its own
+domain's clock (IQC clocking, section 5).
 
 At power-up the SoC asserts all three resets, releases them, writes the
 registers and loads one coefficient set before the first packet, because the
@@ -267,8 +273,8 @@ Chain      Head                          Lockup latch        ``core_clk`` flops 
 
 Chains 1, 3, 5, 8, 10, 12 and 14 have 1,297 flops, and the others 1,298. The
 chains are stitched by placement, so their order and lengths come from the
-final netlist of the run in hand. The reset synchronizers and the memories
-are not in the chains.
+final netlist of the run in hand. The asynchronous reset synchronizers and
+the memories are not in the chains.
 
 ``test_mode`` selects ``scan_clk`` at the root multiplexer of every domain,
 and ``scan_en`` opens every clock gate through its test enable and selects

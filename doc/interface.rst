@@ -121,14 +121,21 @@ rises in the next cycle. A read returns the register as it stands in its
 not seen. Reads and writes proceed independently. The master must hold each
 valid, with its address and data, until its ready.
 
-While ``cfg_rst_n`` or ``core_rst_n`` is low, and until the second rising
-``cfg_clk`` edge after the later of the two rises, every ready and valid
-output is low and no transfer is taken. A response that is pending when
-``core_rst_n`` falls is kept with its data, and ``cfg_bvalid`` or
-``cfg_rvalid`` rises again after the release. ``cfg_bready`` and ``cfg_rready``
-are ignored until then. A request that has not had its ready is taken after
-the release if the master still offers it. ``cfg_rst_n`` discards pending
-responses.
+While ``cfg_rst_n`` is low, and until the second rising ``cfg_clk`` edge
+after it rises, every ready and valid output is low and no transfer is
+taken. ``cfg_rst_n`` discards pending responses.
+
+``core_rst_n`` holds the port through the core's reset synchronizer and a
+two-flop synchronizer on ``cfg_clk``, so that the master and the slave see
+the same handshakes. Transfers proceed as usual at the first two rising
+``cfg_clk`` edges after ``core_rst_n`` falls. From then until the third
+rising ``cfg_clk`` edge after ``core_rst_n`` rises, every ready and valid
+output is low and no transfer is taken. A synchronizer stage that resolves
+late moves either end by up to one edge of its clock. A response that is
+pending when the hold begins is kept with its data, and ``cfg_bvalid`` or
+``cfg_rvalid`` rises again after the release.
+``cfg_bready`` and ``cfg_rready`` are ignored until then. A request that has
+not had its ready is taken after the release if the master still offers it.
 
 3.2 Coefficient load
 --------------------
@@ -204,7 +211,8 @@ in reset and whenever the block is idle.
 4. Resets
 =========
 
-Each reset is asynchronous in assertion and synchronous in release.
+Each reset pin may fall at any time and is released synchronously inside
+the block.
 
 ===============  ===========================  =================================
 Reset            Minimum low time             Outcome of this reset alone
@@ -222,12 +230,23 @@ Reset            Minimum low time             Outcome of this reset alone
                                               transfers in flight are lost
 ===============  ===========================  =================================
 
-No port accepts a transfer at a clock edge that comes one period or more
-after its reset pin fell, or before its synchronized release. The
-constraints bound the path from each reset pin to the ready and valid outputs
-by one period of their clock less the output budget, and from
+A port takes no transfer at a clock edge that comes one period or more after
+a reset pin of the logic behind it fell, or before that pin's synchronized
+release. For ``rx_valid`` these pins are ``rx_rst_n`` and ``core_rst_n``,
+for the coefficient and symbol ports ``core_rst_n``, and for the AXI port
+``cfg_rst_n``, which also resets the master. ``core_rst_n`` leaves the
+registers behind the AXI port running, and holds the port only from the third
+rising ``cfg_clk`` edge after its fall, or from the fourth if the
+synchronizer misses the fall at the first (section 3.1). The constraints
+bound the path from each reset pin to the ready and valid outputs
+of its own clock by one period less the output budget, and from
 ``core_rst_n`` to the rx FIFO write enable by 941 ps, which is less than one
 ``rx_clk`` period.
+
+``rx_rst_n`` stops the rx FIFO's write side at once. Its ``rx_clk`` reset
+reaches the core through a two-flop synchronizer on ``core_clk``, so the
+FIFO's read side is cleared, and the block in progress is cut, from the
+second or third rising ``core_clk`` edge after the fall. Words read before then are taken as usual.
 
 5. Packet timing
 ================

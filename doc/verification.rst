@@ -102,11 +102,40 @@ Folder                      Units
 ==========================  ==================================================
 ``tests/unit/back``         equalizer column with coefficient store, output
                             buffer
-``tests/unit/control``      rx FIFO, registers
+``tests/unit/control``      rx FIFO, registers, the top's control with latency
+                            models of the datapath units
+``tests/unit/fft``          FFT and IFFT
 ``tests/unit/loop``         angle (CORDIC), derotator, tracker
 ==========================  ==================================================
 
-The FFT and IFFT have no unit bench yet and are tested through the top. The
+The control bench also runs on the datapath units themselves with
+``--with-units``. Two of its runs model a reset pin that falls just before
+a clock edge, which a zero-delay simulation cannot show by itself:
+
+=================================  ==============================================
+Run                                Covers
+=================================  ==============================================
+``+test=rx_reset_split``           ``rx_rst_n`` falls 0.1 ns before a
+                                   ``core_clk`` edge at word 100 of a packet's
+                                   first block. Right after that edge one flop
+                                   of the cut (``+split=`` ``data_blocks``,
+                                   ``padding``, ``cut_count`` or the tag
+                                   queue's flush mark) is set back to its value
+                                   before it, as a flop that missed the fall.
+                                   The block must be cut and counted once,
+                                   ``BUSY`` must fall and the next packet must
+                                   pass.
+``+test=axi_late_master``          ``core_rst_n`` falls in the ready or response
+                                   cycle of an AXI write or read, seen by a
+                                   master that samples the outputs 1.2 ns late.
+                                   Master and port must agree on every
+                                   handshake, and each transfer that the master
+                                   sees taken is answered once.
+=================================  ==============================================
+
+Both fail on the design of release 1.1, where the reset reached these flops
+and outputs without a clock (the split runs left ``BUSY`` set in DRAIN or
+counted the cut twice, the AXI run lost a write and answered twice). The
 unit tests are not part of sign-off.
 
 4. Sign-off
@@ -350,8 +379,8 @@ change.
   contents are then lost across a scan test.
 - The scan shift simulation covers shift only, with the functional clocks
   low, the resets inactive and the functional inputs at 0. Capture is not
-  simulated, and the reset synchronizers, which are outside the chains, start
-  unknown and are not checked.
+  simulated, and the asynchronous reset synchronizers, which are outside the
+  chains, start unknown and are not checked.
 - The scan shift simulation uses the kit's RVT models for the LVT and SLVT
   cells of the netlist, since the kit ships no others.
 - No capture mode is timed by the sign-off command. Capture runs on
@@ -415,6 +444,27 @@ change.
   measures them on a build's databases; it is a measurement, not a
   check, and runs in no make target. On runs r20 and r21 they came 3.6
   to 4.9 ps above the constants (record of run r21, section 4).
+- The top-level testbench is locked and checks that every AXI ready and
+  valid output is low at the first ``cfg_clk`` edge after ``core_rst_n``
+  falls, the rule of release 1.1. The port now holds from the third edge,
+  so that a master that sees its outputs late agrees with it on every
+  handshake (IQC interface specification, section 3.1). A ready that falls
+  between edges, as the locked check needs for a pin that falls late in a
+  ``cfg_clk`` cycle, reaches such a master after the edge, so no design
+  meets both.
+  ``test=reset_core`` therefore fails (an AXI ready high in reset, case
+  ``reset_core_traffic``), and with it the sign-off coverage, mutant and
+  netlist checks, which need every run to pass (pending list). The other
+  eleven runs pass.
+- No simulation shows a synchronizer's first stage resolving late. The
+  benches accept either outcome at the edge where it would matter, so the
+  hold of the AXI port one edge later, the cut one ``core_clk`` edge later
+  and the rx FIFO read side taking one stale word in the cycle before its
+  reset (IQC clocking, section 5) are covered by reasoning only.
+- ``coef_ready`` and ``sym_valid`` still fall without a clock on
+  ``core_rst_n``, so a source that sees ``coef_ready`` late can count a word
+  that the block did not take. The reset clears the set in any case, but no
+  late-source run covers this port.
 - The chain heads' 75 ps hold margin in shift (IQC clocking, section 6.3)
   covers the largest loss seen from placement to routing (59.0 ps, run r13)
   and is not derived from the wire itself.
