@@ -525,17 +525,17 @@ the largest domain, ``core_clk``, so that every scan output is timed on
 join its ``core_clk`` flops through a ``DLLx1`` lockup latch clocked by the
 head's clock. The latch is open while that clock is low, so the head's last
 bit reaches the ``core_clk`` flops half a cycle late and no skew between the
-two trees can race it. The chains of run r04 are listed below.
+two trees can race it. The chains of run r22 are listed below.
 
 =========  ============================  ==================  ==================  ================
 Chain      Head                          Lockup latch        ``core_clk`` flops  Length
 =========  ============================  ==================  ==================  ================
-0          315 ``cfg_clk`` flops         ``scan_lockup_0``   983                 1,298
-1          735 ``rx_clk`` flops          ``scan_lockup_1``   562                 1,297
+0          317 ``cfg_clk`` flops         ``scan_lockup_0``   981                 1,298
+1          735 ``rx_clk`` flops          ``scan_lockup_1``   563                 1,298
 2 to 15                                                      1,297 or 1,298      1,297 or 1,298
 =========  ============================  ==================  ==================  ================
 
-The chains hold all 20,761 scan flops. The ``core_clk`` flops are sorted by x
+The chains hold all 20,767 scan flops. The ``core_clk`` flops are sorted by x
 and cut into 16 stripes from west to east, and the stripes of chains 0 and 1
 are shortened by the length of their heads, so that all chains come out
 within one flop of each other. The heads take the two westmost stripes,

@@ -257,21 +257,21 @@ Leakage at SS is about seven times that at TT.
 
 The block has 16 scan chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted by ``scan_clk`` at up to 200 MHz with
-``test_mode`` and ``scan_en`` both high. The chains of run r13's final
-netlist are listed below. The scan flops have only an inverting output, so
+``test_mode`` and ``scan_en`` both high. The chains of run r22's netlist
+are listed below. The scan flops have only an inverting output, so
 each stage inverts, and a chain of odd length delivers its pattern inverted
 at ``scan_out``.
 
 =========  ============================  ==================  ==================  ========
 Chain      Head                          Lockup latch        ``core_clk`` flops  Length
 =========  ============================  ==================  ==================  ========
-0          315 ``cfg_clk`` flops         ``scan_lockup_0``   983                 1,298
-1          735 ``rx_clk`` flops          ``scan_lockup_1``   562                 1,297
+0          317 ``cfg_clk`` flops         ``scan_lockup_0``   981                 1,298
+1          735 ``rx_clk`` flops          ``scan_lockup_1``   563                 1,298
 2 to 15                                                      1,297 or 1,298      1,297 or
                                                                                  1,298
 =========  ============================  ==================  ==================  ========
 
-Chains 1, 3, 5, 8, 10, 12 and 14 have 1,297 flops, and the others 1,298. The
+Chain 8 has 1,297 flops, and the others 1,298. The
 chains are stitched by placement, so their order and lengths come from the
 final netlist of the run in hand. The asynchronous reset synchronizers and
 the memories are not in the chains.
