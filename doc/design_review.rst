@@ -693,5 +693,7 @@ of an edge from the rest.
        ``cfg_clk`` edge after the fall (IQC interface specification,
        section 3.1).
      - control unit bench, ``+test=axi_late_master``; ``regs_tb`` checks
-       that no output changes between edges; ``test=reset_core``
-     - fixed
+       that no output changes between edges. The locked testbench's
+       ``test=reset_core`` checks the rule that this fix replaces and fails
+       (verification plan, section 7)
+     - fixed; testbench open

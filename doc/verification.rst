@@ -443,7 +443,9 @@ change.
   checks them (IQC design review, UR-6). ``scripts/shift_medians.tcl``
   measures them on a build's databases; it is a measurement, not a
   check, and runs in no make target. On runs r20 and r21 they came 3.6
-  to 4.9 ps above the constants (record of run r21, section 4).
+  to 4.9 ps above the constants (record of run r21, section 4), and on
+  run r22 2.1 ps below for ``rx_clk`` and 0.3 ps below for ``cfg_clk``
+  (record of run r22, section 6).
 - The top-level testbench is locked and checks that every AXI ready and
   valid output is low at the first ``cfg_clk`` edge after ``core_rst_n``
   falls, the rule of release 1.1. The port now holds from the third edge,

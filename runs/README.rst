@@ -38,6 +38,7 @@ r18    72138c2  sign-off   10     +2.6       0.0          +5.2    0         0   
 r19    62a6325  sign-off   10     +11.9      0.0          +5.1    0         9      279.7 x 166.3
 r20    9fc417f  sign-off   10     +17.5      0.0          +1.4    0         0      279.7 x 166.3
 r21    c746a09  sign-off   10     +18.9      0.0          +2.0    0         0      279.7 x 166.3
+r22    0ccf3a5  sign-off   10     +15.1      0.0          +0.6    0         2      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
 Each run has one note below, and its record holds the detail. WNS and TNS
@@ -138,3 +139,13 @@ r21
    ps at SS after 54 SLVT swaps, hold +2.0 ps at FF, worst slew 313.0 ps at
    FF after one slew swap, no ECO cell (record of run r21, with the shift
    balance's offsets measured on runs r17, r20 and r21).
+r22
+   Clocked reset synchronizers where a reset is a term of logic that it
+   does not clear. ``make gds`` on a clean clone of commit 0ccf3a5 from an
+   empty build folder, then ``make signoff SIGNOFF_ARGS=--record``:
+   ``SIGNOFF FAIL`` on routing (2 M3 corner-spacing violations from the
+   ECO round's cut-down routing of its 2 hold delay cells), with bench,
+   coverage, mutants and gatesim open on the locked testbench's
+   ``test=reset_core``, which checks the AXI reset rule that the change
+   replaces; every project check passed. Func setup +15.1 ps at SS, hold
+   +0.6 ps at FF, ``core_clk`` skew 36.5 ps at SS (record of run r22).
