@@ -121,7 +121,10 @@ arguments, and its report and ``build/logs/signoff.log`` are the ones
 quoted here. Its ``--record`` output was lost, so the figures in
 ``runs/signoff.csv`` were renewed on the same layout by a later ``signoff
 run --only bench,size,placement,routing,power,slack,constrained,exceptions
---record`` with the routing row on the pending list.
+--record`` with the routing row on the pending list. That run gave the
+same 14 figures and the same two routing markers, and ended ``SIGNOFF
+PARTIAL`` with bench and routing open on their rows (second part of
+``runs/r22-signoff.txt``).
 
 4. Routing
 ==========
