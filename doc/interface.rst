@@ -235,18 +235,17 @@ a reset pin of the logic behind it fell, or before that pin's synchronized
 release. For ``rx_valid`` these pins are ``rx_rst_n`` and ``core_rst_n``,
 for the coefficient and symbol ports ``core_rst_n``, and for the AXI port
 ``cfg_rst_n``, which also resets the master. ``core_rst_n`` leaves the
-registers behind the AXI port running, and holds the port only from the third
-rising ``cfg_clk`` edge after its fall, or from the fourth if the
-synchronizer misses the fall at the first (section 3.1). The constraints
-bound the path from each reset pin to the ready and valid outputs
-of its own clock by one period less the output budget, and from
-``core_rst_n`` to the rx FIFO write enable by 941 ps, which is less than one
-``rx_clk`` period.
+registers behind the AXI port running and holds the port later, as section
+3.1 gives. The constraints bound the path from each reset pin to the ready
+and valid outputs of its own clock by one period less the output budget,
+and from ``core_rst_n`` to the rx FIFO write enable by 941 ps, which is less
+than one ``rx_clk`` period.
 
 ``rx_rst_n`` stops the rx FIFO's write side at once. Its ``rx_clk`` reset
 reaches the core through a two-flop synchronizer on ``core_clk``, so the
 FIFO's read side is cleared, and the block in progress is cut, from the
-second or third rising ``core_clk`` edge after the fall. Words read before then are taken as usual.
+second or third rising ``core_clk`` edge after the fall. Words read before
+then are taken as usual.
 
 5. Packet timing
 ================
