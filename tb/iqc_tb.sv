@@ -420,6 +420,10 @@ module iqc_tb;
     end
   endtask
 
+  // cfg_clk samples since core_rst_n last fell or rose
+  int     core_cfg_low_samples  = 0;
+  int     core_cfg_high_samples = 4;
+
   task automatic count_cfg_sample();
     if (cfg_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
       cfg_low_samples++;
@@ -429,10 +433,32 @@ module iqc_tb;
       cfg_high_samples++;
     end
     if (cfg_high_samples == 4) cfg_known = 1'b1;
+    if (core_rst_n !== 1'b1) begin
+      core_cfg_low_samples++;
+      core_cfg_high_samples = 0;
+    end else begin
+      core_cfg_low_samples = 0;
+      core_cfg_high_samples++;
+    end
   endtask
 
   function automatic bit axi_in_reset();
     return cfg_rst_n !== 1'b1 || core_rst_n !== 1'b1;
+  endfunction
+
+  // The AXI port's hold (IQC interface specification, section 3.1): at once
+  // while cfg_rst_n is low; for core_rst_n, which resets neither the
+  // registers nor the master, from the third cfg_clk edge after its fall to
+  // the third after its rise
+  function automatic bit axi_held();
+    return cfg_rst_n !== 1'b1
+           || (core_rst_n !== 1'b1 && core_cfg_low_samples >= 3)
+           || (core_rst_n === 1'b1 && core_cfg_high_samples <= 3);
+  endfunction
+
+  // Only cfg_rst_n resets the master, so only it loses a transfer in flight
+  function automatic bit axi_master_reset();
+    return cfg_rst_n !== 1'b1;
   endfunction
 
   // ==========================================================================
@@ -539,9 +565,9 @@ module iqc_tb;
       fail("an AXI ready or valid output is unknown");
     end
 
-    if (axi_in_reset()) begin
-      if ({cfg_awready, cfg_wready, cfg_arready} !== 3'b000) fail("an AXI ready is high in reset");
-      if (cfg_low_samples >= 1 && {cfg_bvalid, cfg_rvalid} !== 2'b00) fail("an AXI valid is high in reset");
+    if (axi_held()) begin
+      if ({cfg_awready, cfg_wready, cfg_arready} !== 3'b000) fail("an AXI ready is high while the port is held");
+      if ({cfg_bvalid, cfg_rvalid} !== 2'b00) fail("an AXI valid is high while the port is held");
       write_accepted_before = 1'b0;
       read_accepted_before  = 1'b0;
       bvalid_before         = 1'b0;
@@ -604,7 +630,7 @@ module iqc_tb;
     waited      = 0;
     do begin
       @(cfg_sample);
-      if (axi_in_reset()) lost = 1'b1;
+      if (axi_master_reset()) lost = 1'b1;
       if (++waited > AXI_WAIT) fail($sformatf("write to %h not accepted in %0d cycles", address, AXI_WAIT));
     end while (!lost && !(cfg_awready === 1'b1 && cfg_wready === 1'b1));
     @(cfg_drive);
@@ -613,7 +639,7 @@ module iqc_tb;
     waited      = 0;
     while (!lost) begin
       @(cfg_sample);
-      if (axi_in_reset()) lost = 1'b1;
+      if (axi_master_reset()) lost = 1'b1;
       else if (cfg_bvalid === 1'b1 && cfg_bready) break;
       if (++waited > AXI_WAIT) fail($sformatf("no response to the write to %h in %0d cycles", address, AXI_WAIT));
     end
@@ -633,7 +659,7 @@ module iqc_tb;
     waited      = 0;
     do begin
       @(cfg_sample);
-      if (axi_in_reset()) lost = 1'b1;
+      if (axi_master_reset()) lost = 1'b1;
       if (++waited > AXI_WAIT) fail($sformatf("read of %h not accepted in %0d cycles", address, AXI_WAIT));
     end while (!lost && cfg_arready !== 1'b1);
     @(cfg_drive);
@@ -641,7 +667,7 @@ module iqc_tb;
     waited      = 0;
     while (!lost) begin
       @(cfg_sample);
-      if (axi_in_reset()) lost = 1'b1;
+      if (axi_master_reset()) lost = 1'b1;
       else if (cfg_rvalid === 1'b1 && cfg_rready) break;
       if (++waited > AXI_WAIT) fail($sformatf("no response to the read of %h in %0d cycles", address, AXI_WAIT));
     end
