@@ -135,29 +135,33 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.sh
 # ------------------------------------------------------------------------------
 
 # Functional setup and hold, then shift hold, are repaired on the extracted
-# routed block. The changed nets are routed in a cut-down copy that holds
-# every other wire near them as fixed shapes, and their wires are copied back,
-# so no other net is routed again. With no failing endpoint the routed
-# database passes through unchanged.
-.PHONY: extract-route eco eco-fault eco-slew-fault extract-fault
+# routed block. The changed nets are routed in the whole block (eco_route.tcl),
+# and the round stops if the result has a routing rule violation that the
+# detailed route did not have (eco_rules.tcl). With no failing endpoint the
+# routed database passes through unchanged.
+.PHONY: extract-route eco eco-fault eco-rules-fault eco-slew-fault extract-fault
 extract-route: $(BUILD_DIR)/detail_route.spef
 $(BUILD_DIR)/detail_route.spef: $(BUILD_DIR)/detail_route.odb flow/extract.tcl $(COMMON)
 	STAGE=detail_route $(RUN) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_detail_route.log
 
 ECO_STEP    = /usr/bin/time -f "$@ $(1): %e s, %M kB" -a -o $(LOG_DIR)/runtime.txt
-ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_splice.tcl \
+ECO_SCRIPTS := flow/eco_edit.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_rules.tcl \
                flow/eco_report.tcl
 
 eco: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.spef $(ECO_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON)
-	rm -f $(BUILD_DIR)/eco_repair.def $(BUILD_DIR)/eco_route.def $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/eco_timing.txt
+	rm -f $(BUILD_DIR)/eco_unrouted.txt $(BUILD_DIR)/eco_changed_nets.txt $(BUILD_DIR)/eco_route.odb \
+	  $(BUILD_DIR)/eco_route.spef $(BUILD_DIR)/eco.spef $(BUILD_DIR)/reports/eco_timing.txt $(BUILD_DIR)/reports/eco_rules.txt
 	$(call ECO_STEP,func repair) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_func.log
 	$(call ECO_STEP,shift hold) $(OPENROAD) flow/eco_shift.tcl > $(LOG_DIR)/eco_shift.log
-	if [ -f $(BUILD_DIR)/eco_repair.def ]; then \
+	if [ -s $(BUILD_DIR)/eco_unrouted.txt ]; then \
 	  $(call ECO_STEP,route) $(OPENROAD) flow/eco_route.tcl > $(LOG_DIR)/eco_route.log && \
-	  $(call ECO_STEP,splice) $(OPENROAD) flow/eco_splice.tcl > $(LOG_DIR)/eco_splice.log; \
+	  RULES_SIDE=after $(call ECO_STEP,rules after) $(OPENROAD) flow/eco_rules.tcl > $(LOG_DIR)/eco_rules_after.log && \
+	  RULES_SIDE=before $(call ECO_STEP,rules before) $(OPENROAD) flow/eco_rules.tcl > $(LOG_DIR)/eco_rules_before.log \
+	    || { tail -n 20 $(BUILD_DIR)/reports/eco_rules.txt 2>/dev/null; exit 1; }; \
 	else \
-	  cp $(BUILD_DIR)/eco_repair.odb $@.tmp && cp $(BUILD_DIR)/detail_route.spef $(BUILD_DIR)/eco.spef && mv $@.tmp $@; \
+	  cp $(BUILD_DIR)/eco_repair.odb $(BUILD_DIR)/eco_route.odb && \
+	  cp $(BUILD_DIR)/detail_route.spef $(BUILD_DIR)/eco_route.spef; \
 	fi
 	if grep -q "changes no cell" $(BUILD_DIR)/reports/eco_shift.txt && \
 	   grep -q "changes no cell" $(BUILD_DIR)/reports/eco_func.txt; then \
@@ -165,15 +169,22 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.spef $(ECO_SCRIPTS) $(FUNC_SDC) 
 	    > $(BUILD_DIR)/reports/eco_timing.txt; \
 	else \
 	  for mode in func shift; do \
-	    STAGE=eco MODE=$$mode LABEL=eco $(call ECO_STEP,$$mode report) $(OPENROAD) flow/eco_report.tcl \
+	    STAGE=eco_route MODE=$$mode LABEL=eco $(call ECO_STEP,$$mode report) $(OPENROAD) flow/eco_report.tcl \
 	      > $(LOG_DIR)/eco_report_$$mode.log || exit 1; \
 	  done; \
 	fi
+	cp $(BUILD_DIR)/eco_route.spef $(BUILD_DIR)/eco.spef
+	cp $(BUILD_DIR)/eco_route.odb $@.tmp && mv $@.tmp $@
 	cat $(BUILD_DIR)/reports/eco_func.txt $(BUILD_DIR)/reports/eco_shift.txt $(BUILD_DIR)/reports/eco_timing.txt
 
-# The round must fail when a changed net is left without wires.
+# The rule check must fail when a net of the round is left without wires,
+# and when the round's result has a short that the detailed route did not
+# have.
 eco-fault: $(BUILD_DIR)/eco.odb
 	sh tests/faults/eco_unrouted.sh
+
+eco-rules-fault: $(BUILD_DIR)/eco.odb
+	sh tests/faults/eco_short.sh
 
 # The round's slew repair must stop on a net that no driver swap can mend.
 eco-slew-fault: $(BUILD_DIR)/detail_route.spef
@@ -365,7 +376,7 @@ scan-sim-memory-fault: $(SCAN_DB)
 # The layout is rebuilt to GDS. The sign-off command then runs beside the
 # project's own checks, every check runs whatever the others give, and any
 # miss fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS   := four-state check-floorplan views scan-sim
+OWN_CHECKS   := four-state check-floorplan views scan-sim eco-rules-fault
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -431,5 +442,5 @@ $(CI_CHECKS): ci-%: | $(LOG_DIR)
 	fi
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*_guarded_nets.txt $(BUILD_DIR)/*_head_slack.txt $(BUILD_DIR)/*.spef $(BUILD_DIR)/eco_*.def \
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*_guarded_nets.txt $(BUILD_DIR)/*_head_slack.txt $(BUILD_DIR)/*.spef $(BUILD_DIR)/eco_*.txt \
 	  $(BUILD_DIR)/eco_func_slack.txt $(BUILD_DIR)/eco_func_cell_slack.txt $(BUILD_DIR)/synth.v $(BUILD_DIR)/reports $(BUILD_DIR)/logs

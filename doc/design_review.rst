@@ -608,8 +608,7 @@ and their databases (record of run r20), with run r21's figures added
      - The round acts on hold only below sign-off's 0 ps; the driver of
        every pin over 310 ps is swapped to SLVT where it stands, and the
        stage stops if a pin stays over 320 ps (commit 93648ba). The
-       splice itself still does not hold corner spacing (verification
-       plan, section 7).
+       routing of delay cells is RC-6.
      - record of run r20, section 1 (run r19's routed database: no cell,
        no routed net, no pin over the limit); ``eco-slew-fault``; run r20:
        no ECO cell
@@ -647,7 +646,7 @@ and their databases (record of run r20), with run r21's figures added
        and +18.9 ps
      - routed aim met; placement aim open
 
-5. Review of the reset logic
+6. Review of the reset logic
 ============================
 
 The reset logic of release 1.1 was reviewed against the outcome that the

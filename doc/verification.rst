@@ -288,6 +288,10 @@ Chain-head search          a second load on ``scan_in[3]``'s net       ``chain-h
 (shift hold stage)
 Slew after the detailed    100 fF more on the input net of scan-out    ``eco-slew-fault``
 route (ECO round)          buffer 0, past any driver swap
+ECO rule check             a new net's M3 wire over a routed net's M3  ``eco-rules-fault``
+                           wire near the die centre (a short)
+ECO rule check             the wires of the first net of the round     ``eco-fault``
+                           taken off
 =========================  ==========================================  ===========================
 
 The view cases are listed below. Each corrupts a copy of one view and
@@ -493,7 +497,7 @@ change.
   slack to give, so the round used delay cells (record of run r15), and no
   test forces a swap. In the shift session a swap is bounded by its own
   cell's functional slack (a 40 ps floor), so two swaps on one functional
-  path add up; the round's functional report after the splice is the only
+  path add up; the round's functional report after its route is the only
   check of their sum.
 - In CI the mutants check runs beside synthesis and the other RTL checks. A
   mutant whose proof is still open after about a minute stays a survivor, so
@@ -547,29 +551,30 @@ change.
 - The abstract's M8 supply pins are written from the database's M8 straps in
   the view session. The power grid itself makes pins of the M9 straps only,
   and the sign-off IR analysis feeds M9 alone.
-- The ECO round routes its changed nets in a cut-down copy that keeps every
-  other shape within 1 um of the routing region as special shapes and blocks
-  all routing outside it, and the router's own count there is the round's
-  only rule check. That router does not hold new wires to corner spacing
-  against the special shapes: on run r11's databases the sign-off routing
-  check found 83 corner-spacing markers on M2 and M3 after a clean route in
-  the copy (record of the ECO trial on run r11's databases), and 9 in run
-  r19. A spacing rule longer than 1 um is not seen there either. The round
-  now acts on hold only where sign-off fails (below 0 ps, the clock
-  uncertainty included), and repairs setup and slew by swaps that route
-  nothing, so a build whose detailed route meets sign-off's hold routes
-  nothing in the copy; the weakness stays for any round that needs delay
-  cells.
+- The ECO round routes its changed nets in the whole routed block
+  (``flow/eco_route.tcl``): the detailed router reads every cell, wire and
+  supply shape of the layout and may reroute a neighbour at a violation.
+  Its rule check (``flow/eco_rules.tcl``) runs the router's checker over the
+  box of each net whose wires the round changed, grown by 2 um, once on the
+  result and once on the detailed route, and stops the round on any marker
+  that the detailed route does not have. The checker run on a box also
+  reports markers where its tiles cut wires (34 in the regions of run r22's
+  round on its detailed route, none of them in the sign-off routing
+  check), so only the comparison leaves them out, and a new wire across a
+  tile edge can add such a marker and stop a round whose layout holds the
+  rules. On run r22's databases the check found the 2 corner-spacing
+  violations that sign-off reported and no other marker, and
+  ``eco-rules-fault`` sees it fail on a short added to the result. A
+  whole-die run of the checker exceeded the machine's 47 GB and was killed,
+  so the round does not judge the whole die; the sign-off routing check
+  does.
 - Inside ``repair_timing`` the resizer drops the wires of every net on a
   cell that it swaps to another threshold voltage, although the pin shapes
   are the same (209 nets for 92 swaps on run r11). Functional setup repair in
   the ECO round therefore swaps cells by its own loop with ``replace_cell``,
   which keeps the wires (record of the ECO trial on run r11's databases,
-  section 6), and routes nothing; only hold buffers are routed in the copy.
-- The ECO round's splice reads the router's DEF wiring (layers, points,
-  extensions, vias, patches) and stops on any other keyword, such as a
-  non-default rule or a mask, so a changed clock net with its rule is not
-  handled.
+  section 6), and routes nothing; only the nets of hold delay cells are
+  routed again.
 - Functional setup repair in the ECO round only swaps cells to SLVT where
   they stand, on every endpoint under 15 ps at SS, the setup margin aimed
   at after routing. On run r11's database it took the worst setup from

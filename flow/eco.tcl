@@ -50,7 +50,7 @@ set slew_swaps [vt_swap_slew $build_dir/detail_route.spef $corners $slew_limit $
 set short {}
 if {[sta::worst_slack -min] < 0} {
   # What the swaps left gets delay cells on the endpoint, within its own
-  # setup slack; their nets are routed in the cut-down copy. The router's
+  # setup slack; their nets are routed by eco_route.tcl. The router's
   # callbacks are started only here, after the swaps.
   start_router_callbacks
   set before [snapshot $block]

@@ -335,11 +335,30 @@ proc unroute_changes {block before} {
     dict set after $name {}
     if {![dict exists $before $name]} {
       dict incr counts new
-    } elseif {[lrange [dict get $before $name] 0 3] ne [lrange $state 0 3]} {
+    } elseif {[lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
       dict incr counts reshaped
       foreach {pin net} [lindex [dict get $before $name] 3] {
         dict set dirty $net {}
       }
+    } elseif {[lindex [dict get $before $name] 3] ne [lindex $state 3]} {
+      # Same shape and place, other connections: only the nets of the pins
+      # that changed lose their wires. Run r22's round, which unrouted every
+      # net of its 2 endpoint flops, routed their gated clock nets again.
+      dict incr counts reshaped
+      set old_pins [dict create {*}[lindex [dict get $before $name] 3]]
+      set new_pins [dict create {*}[lindex $state 3]]
+      foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+        if {$old_net ne $new_net} {
+          foreach net [list $old_net $new_net] {
+            if {$net ne ""} {
+              dict set dirty $net {}
+            }
+          }
+        }
+      }
+      continue
     } else {
       if {[lindex [dict get $before $name] 4] ne [lindex $state 4]} {
         dict incr counts swapped

@@ -37,10 +37,9 @@ report_worst_slack -min -digits 1
 # functional session left: a swapped cell keeps swap_floor ps of functional
 # slack at its output, and an endpoint's delay cells take no more than its
 # functional slack less setup_margin. Run r19's round acted on endpoints at
-# 3.1 to 5 ps at FF, which already met sign-off, and the cut-down routing of
-# their 34 nets left 9 corner-spacing violations that the detailed route had
-# not had; sign-off read the same slack as this session on the repaired
-# block (+5.1 ps func and +5.3 ps shift hold at FF).
+# 3.1 to 5 ps at FF, which already met sign-off; sign-off read the same
+# slack as this session on the repaired block (+5.1 ps func and +5.3 ps
+# shift hold at FF).
 set hold_margin  5.0
 set setup_margin 10.0
 set swap_floor   40.0
@@ -136,9 +135,16 @@ global_connect
 check_supplies
 write_db $build_dir/eco_repair.odb
 
-# The routing session works on a cut-down copy from the DEF.
+# The nets without wires, for the routing session (eco_route.tcl)
 set unrouted [unrouted_count $block]
 puts "eco_shift: $unrouted nets to route"
 if {$unrouted > 0} {
-  write_def $build_dir/eco_repair.def
+  set channel [open $build_dir/eco_unrouted.txt w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts $channel [$net getName]
+    }
+  }
+  close $channel
 }

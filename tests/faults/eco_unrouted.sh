@@ -1,6 +1,7 @@
 #!/bin/sh
 # ==============================================================================
-# eco_unrouted.sh : the ECO splice must refuse a net left without wires
+# eco_unrouted.sh : the ECO rule check must refuse a net of the round
+#                   left without wires
 # ==============================================================================
 
 set -e
@@ -8,30 +9,21 @@ build=${BUILD_DIR:-build}
 out=$build/faults/eco_unrouted
 mkdir -p "$out/reports"
 
-if [ ! -f "$build/eco_route.def" ]; then
-  echo "eco_unrouted: $build/eco_route.def is missing, since the last round routed nothing"
+if [ ! -s "$build/eco_changed_nets.txt" ]; then
+  echo "eco_unrouted: $build/eco_changed_nets.txt is missing or empty, since the last round routed nothing"
   exit 1
 fi
-ln -sf "$(realpath "$build/eco_repair.odb")" "$out/eco_repair.odb"
+head -n 1 "$build/eco_changed_nets.txt" > "$out/nets.txt"
 
-# The first routed net of the copy is dropped.
-awk '/^NETS /    { nets = 1 }
-     /^END NETS/ { nets = 0 }
-     nets && /^    - / { entry = ""; open = 1 }
-     open {
-       entry = entry $0 "\n"
-       if ($0 ~ /;$/) {
-         open = 0
-         if (!dropped && entry ~ /\+ ROUTED/) { dropped = 1; next }
-         printf "%s", entry
-       }
-       next
-     }
-     { print }' "$build/eco_route.def" > "$out/eco_route.def"
+# The first net that the round routed loses its wires.
+FAULT_DB=$build/eco.odb FAULT_OUT=$out/eco_route.odb FAULT_NETS=$out/nets.txt \
+  openroad -no_init -no_splash -exit tests/faults/eco_unrouted.tcl > "$out/unroute.log" 2>&1 \
+  || { tail -n 5 "$out/unroute.log"; exit 1; }
 
-if BUILD_DIR=$out openroad -no_init -no_splash -exit flow/eco_splice.tcl > "$out/splice.log" 2>&1; then
-  echo "eco_unrouted: eco_splice.tcl passed with a net left out of the routed copy"
+if BUILD_DIR=$out RULES_SIDE=after RULES_DB=$out/eco_route.odb RULES_NETS=$out/nets.txt \
+     openroad -no_init -no_splash -exit flow/eco_rules.tcl > "$out/rules.log" 2>&1; then
+  echo "eco_unrouted: eco_rules.tcl passed with a net of the round left without wires"
   exit 1
 fi
-grep "nets left unrouted" "$out/splice.log"
+grep "has no wires" "$out/rules.log"
 echo "eco_unrouted: caught"
