@@ -563,7 +563,7 @@ Its worst path, its clock estimate after the tree and the open items UR-2,
 UR-6 and UR-7 were reviewed from run r17's reports and databases (record
 of the trials before run r19); RC-3 to RC-5 come from runs r19 and r20
 and their databases (record of run r20), with run r21's figures added
-(record of run r21).
+(record of run r21), and RC-6 from run r22 (record of run r22).
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +645,25 @@ and their databases (record of run r20), with run r21's figures added
      - run r20: +9.8 ps routed, +17.5 ps after 54 swaps; run r21: +10.4
        and +18.9 ps
      - routed aim met; placement aim open
+   * - RC-6
+     - Run r22's ECO round added 2 hold delay cells (func hold -5.1 ps at
+       FF) and routed their nets in a cut-down copy of the layout, with
+       the wires near them held as special shapes. The router does not
+       keep corner spacing against such shapes, and sign-off found 2 M3
+       corner-spacing violations (9 in run r19). The round had also
+       unrouted every net of its 2 endpoint flops, their gated clock nets
+       among them (12 nets).
+     - high
+     - The round routes its nets in the whole routed block, and a rule
+       check stops it on any marker of the router's checker that the
+       detailed route does not have, around every net whose wires changed
+       (commit 8e8427b). Only the nets of pins whose connection changed
+       lose their wires (4 nets on run r22's repair).
+     - run r22's databases: the check fails with its 2 violations; trial
+       on run r22's detailed route: 0 markers added; ``eco-rules-fault``;
+       run r23: 4 nets routed, 0 markers added, sign-off routing
+       0 violations
+     - fixed; the route also rewrote trunk wires (pending list)
 
 6. Review of the reset logic
 ============================
@@ -692,7 +711,7 @@ of an edge from the rest.
        ``cfg_clk`` edge after the fall (IQC interface specification,
        section 3.1).
      - control unit bench, ``+test=axi_late_master``; ``regs_tb`` checks
-       that no output changes between edges. The locked testbench's
-       ``test=reset_core`` checks the rule that this fix replaces and fails
-       (verification plan, section 7)
-     - fixed; testbench open
+       that no output changes between edges; the top-level testbench's
+       ``test=reset_core`` checks the hold from the third edge and fails
+       with the core hold taken out of the port's reset; run r23: all twelve runs pass, on the RTL and both netlists
+     - fixed

@@ -22,15 +22,14 @@ The block is one flat hard macro of 279.72 x 166.32 um (46,523 um2), with
 outline was fixed at RTL freeze (IQC floorplan, section 1). The ports,
 registers and transfer rules are defined in the IQC interface specification.
 
-Release 1.1 (run r21) is the last signed-off design. The design on main
-changes the reset logic behind the AXI port and the frame cut (section 5),
-and its build, run r22, is not signed off: routing fails on 2
-corner-spacing violations, and the locked testbench's reset run checks the
-AXI rule that the change replaces (README, section 2). The views of run r22
+The design on main is signed off in run r23 (README, section 2): its
+reset logic behind the AXI port and the frame cut is described in section
+5, and its ECO round routes in the whole block. The views of run r23
 describe that design. The timing and clock figures below come from run r21
-unless another run is named; the outline and pins are unchanged since run
-r13, so the pin figures of run r13's abstract hold. Section 11 lists every
-open item with its figure.
+unless another run is named; runs r22 and r23 have the same layout up to
+the ECO round, and the figures of section 11 are run r23's. The outline
+and pins are unchanged since run r13, so the pin figures of run r13's
+abstract hold. Section 11 lists every open item with its figure.
 
 2. Placement and pins
 =====================
@@ -392,33 +391,25 @@ raises no interrupt, so the SoC polls them.
 11. Limitations and open items
 ==============================
 
-Release 1.1 is signed off (run r21), and the design on main is not (run
-r22). Every known miss and open item that reaches the SoC is listed below
-with its figure and the run that gave it.
+The design on main is signed off (run r23). Every known miss and open item
+that reaches the SoC is listed below with its figure and the run that gave
+it.
 
 ==============================  ================================================  ======
 Item                            Figure                                            Run
 ==============================  ================================================  ======
-Sign-off of the design on       routing fails on 2 M3 corner-spacing              r22
-main                            violations of the ECO round; the locked
-                                testbench's ``test=reset_core`` checks the
-                                AXI rule of release 1.1 and fails
-AXI reset rule                  ``core_rst_n`` holds the AXI port from the        r22
-                                third ``cfg_clk`` edge after its fall, not
-                                from the first (IQC interface specification,
-                                section 3.1)
-Hold margin                     func and shift hold +0.6 ps at FF after           r22
+Hold margin                     func and shift hold +0.85 ps at FF after          r23
                                 routing, with the 8 ps hold uncertainty
-Slew margin                     282.3 ps at FF against 320 ps; 313.0 ps on        r22, r21
+Slew margin                     282.4 ps at FF against 320 ps; 313.0 ps on        r23, r21
                                 the ``scan_en`` net into the local gates in
                                 run r21 (``signoff/pending``)
-``core_clk`` insertion          325.7 ps at SS against 350 ps, 341.3 ps after     r22
+``core_clk`` insertion          325.6 ps at SS against 350 ps, 341.3 ps after     r23
                                 the tree; a top that balances against it
                                 should read the Liberty views' arcs
 Derate in the Liberty views     none, see section 9                               r11
 Capture mode                    not timed, not simulated
 ``scan_en``                     timed in no mode (held constant in both)
-Cell count                      136,185 cells at synthesis against the planned    r22
+Cell count                      136,185 cells at synthesis against the planned    r23
                                 50,000, an estimate, not a limit
 Region enables                  ``u_cg_eq`` and ``u_cg_back`` share one           r05
                                 sequencer flop, since synthesis merges their

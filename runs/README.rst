@@ -39,6 +39,7 @@ r19    62a6325  sign-off   10     +11.9      0.0          +5.1    0         9   
 r20    9fc417f  sign-off   10     +17.5      0.0          +1.4    0         0      279.7 x 166.3
 r21    c746a09  sign-off   10     +18.9      0.0          +2.0    0         0      279.7 x 166.3
 r22    0ccf3a5  sign-off   10     +15.1      0.0          +0.6    0         2      279.7 x 166.3
+r23    8e8427b  sign-off   10     +15.1      0.0          +0.85   0         0      279.7 x 166.3
 =====  =======  =========  =====  =========  ===========  ======  ========  =====  =================
 
 Each run has one note below, and its record holds the detail. WNS and TNS
@@ -149,3 +150,13 @@ r22
    ``test=reset_core``, which checks the AXI reset rule that the change
    replaces; every project check passed. Func setup +15.1 ps at SS, hold
    +0.6 ps at FF, ``core_clk`` skew 36.5 ps at SS (record of run r22).
+r23
+   The ECO round routed in the whole block, with a rule check. ``make
+   signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 8e8427b from
+   an empty build folder: every check passed but run r22's stale pending
+   routing row; with the row removed (commit 2363bb3), a second ``make
+   signoff`` on the same clone and build, no stage rebuilt: ``SIGNOFF
+   PASS``, every project check passed, ``make`` exited 0. Databases byte for
+   byte run r22's up to the detailed route; 2 ECO delay cells, 4 nets
+   routed, 0 routing violations; func setup +15.1 ps at SS, hold +0.85 ps
+   at FF (record of run r23).
