@@ -183,7 +183,9 @@ four-state simulation, the floorplan check, the hand-off views, the ECO
 rule check's fault (``eco-rules-fault``: a short on M3 caught), the SLVT
 share (6.45% of 148,748 logic cells) and the gated share (98.30%, 19,386
 of 19,721 ``core_clk`` flops) (``runs/r23-shares.txt``). The routed
-picture is ``runs/r23-route.png``.
+picture is ``runs/r23-route.png``. After the run, ``make eco-fault`` on
+the same build took the wires off ``_010963_``, the first net of the
+round, and the rule check stopped (``_010963_ has no wires``).
 
 8. Against run r22
 ==================
