@@ -23,7 +23,7 @@ SHIFT_SDC   := constraints/iqc_shift.sdc
 RUN          = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(LOG_DIR)/runtime.txt
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan scan pdn global_place stitch place reports image mutants model-check unit-tests four-state gated-share gated-share-fault \
+.PHONY: all synth floorplan scan pdn global_place stitch place reports image mutants model-check unit-tests four-state four-state-fault gated-share gated-share-fault \
         check-floorplan check-floorplan-fault early bench bench-fault ci clean-flow
 
 all: reports image
@@ -304,6 +304,10 @@ unit-tests:
 four-state:
 	tests/four_state/run.sh
 
+# The four-state check must fail on a sign flag of the FFT left undriven.
+four-state-fault:
+	sh tests/faults/undriven_negate.sh
+
 # Stage of the clock report, the gated-flop share and the SLVT share. A
 # routed stage's clock report is read on its extracted SPEF, the final one on
 # the hand-off SPEF.
@@ -403,7 +407,7 @@ signoff: $(BUILD_DIR)/final.gds
 # synthesis, the layout checks once the placed database exists. Every check
 # runs in its own make with its output in its own log under build/logs/ci,
 # which is printed whole when the check fails.
-CI_RTL_CHECKS    := model-check unit-tests four-state bench bench-fault mutants
+CI_RTL_CHECKS    := model-check unit-tests four-state four-state-fault bench bench-fault mutants
 CI_LAYOUT_CHECKS := check-floorplan check-floorplan-fault gated-share gated-share-fault early
 CI_CHECKS        := $(CI_RTL_CHECKS:%=ci-%) $(CI_LAYOUT_CHECKS:%=ci-%)
 CI_LOG_DIR       := $(LOG_DIR)/ci

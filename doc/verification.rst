@@ -173,6 +173,9 @@ Scan shift simulation through every chain     each of the 16 chains shifts a pat
                                               ``shift``, and no memory enable is
                                               asserted or unknown while it shifts
 Four-state simulation (Icarus) from power-up  no control output is unknown after reset  ``four-state``
+and in traffic                                or in traffic; while ``sym_valid`` is
+                                              high, no bit of ``sym_data`` is unknown
+                                              and each symbol equals the case's
 Trunk arrival report at SS and FF             at most 150 ps at each regional gate,     ``clock-report``
                                               spread at most 15 ps
 Clock report per domain at SS and FF          insertion at most 350 ps, skew at most    ``clock-report``
@@ -212,6 +215,22 @@ to ``build/reports/`` for the stage named by ``STAGE`` (``final`` unless
 set). ``make signoff`` runs every check of this table on the final database
 after the GDS is streamed, then the whole ``signoff`` command, and fails if
 any of them fails.
+
+The four-state simulation holds the inputs idle through two resets (one
+from power-up, one asserted between clock edges), then writes the registers
+of the case ``reset_core_after``, loads its coefficient set 0 and plays its
+rx lines: three blocks in one packet, 672 symbols. Every control output is
+sampled at each ``core_clk`` and ``cfg_clk`` edge, and every symbol is
+compared with the case's word in four states (``!==``). A two-state
+simulation, such as the bench's, starts a signal that nothing drives at 0
+and cannot see it; here it is X, and it reaches ``sym_data``. The planted
+fault of ``four-state-fault`` removes the assignment of the imaginary sign
+flag in the butterfly lanes with tied selects (``rtl/iqc_butterfly.sv``).
+That flag is 0 wherever it is driven, so every CI test but this one passes
+with the line gone; the four-state simulation fails at the first symbol,
+with all 48 bits of ``sym_data`` unknown. The simulation does not use
+``$isunknown``, which in Icarus 13 returns 1 on some known values (an array
+word at a computed index, and a masked task argument in this run).
 
 The scan shift simulation writes the netlist of a database, traces each chain
 from its ``scan_in`` through buffers, inverters and lockup latches to its
@@ -260,13 +279,15 @@ was seen failing once by hand, on an SDC port name that matches nothing,
 unconnected scan inputs, a reorder bank moved into the keep-out, a
 disconnected VDD pin, the phase step's source file renamed and the last
 head's line removed from the slack file. Each project check has a committed failing case, listed below. CI runs the
-first three, and the others run on the databases of a full build.
+first four, and the others run on the databases of a full build.
 
 =========================  ==========================================  ===========================
 Check                      Planted fault                               Make target
 =========================  ==========================================  ===========================
 Memory row check           one slot credit too many in the output      ``bench-fault``
                            buffer, ``test=throughput`` from all ones
+Four-state simulation      the imaginary sign flag of the butterfly    ``four-state-fault``
+                           lanes with tied selects left undriven
 Floorplan target check     a mirrored memory, a die 2.16 um wider      ``check-floorplan-fault``
                            than frozen, a cell beside the keep-out, a
                            ``scan_out`` buffer at the die centre

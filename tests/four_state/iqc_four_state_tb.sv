@@ -1,5 +1,5 @@
 // ============================================================================
-// iqc_four_state_tb.sv : control outputs known after reset
+// iqc_four_state_tb.sv : outputs known after reset and in traffic
 // ============================================================================
 
 `timescale 1ns/100fs
@@ -10,6 +10,18 @@ module iqc_four_state_tb;
   localparam realtime RX_HALF    = 0.568;
   localparam realtime SCAN_HALF  = 2.5;
   localparam int      RUN_CYCLES = 200;
+
+  // Traffic, played after the second reset: a case of plain traffic, three
+  // blocks in one packet with a frequency offset and the NCO set to it
+  localparam string   CASE          = "reset_core_after";
+  localparam int      SET_WORDS     = 256;
+  localparam int      RX_DEPTH      = 1024;
+  localparam int      SYM_DEPTH     = 1024;
+  localparam int      REG_DEPTH     = 16;
+  localparam int      AXI_WAIT      = 64;
+  localparam int      COEF_WAIT     = 4000;
+  localparam int      SYMBOL_WAIT   = 8000;
+  localparam int      DRAIN_CYCLES  = 1000;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -60,6 +72,16 @@ module iqc_four_state_tb;
   logic done       = 1'b0;
   int   check_count;
   int   fail_count;
+
+  // Case files, as tests/gen_cases.py writes them
+  logic [31:0]  counts     [8];
+  logic [41:0]  rx_lines   [RX_DEPTH];
+  logic [127:0] coef_words [SET_WORDS];
+  logic [43:0]  reg_writes [REG_DEPTH];
+  logic [47:0]  sym_words  [SYM_DEPTH];
+  int           sym_expected = 0;
+  int           sym_seen     = 0;
+  logic         sym_armed    = 1'b0;
 
   iqc u_iqc (
     .core_clk    (core_clk),
@@ -116,11 +138,18 @@ module iqc_four_state_tb;
   // Checks
   // ==========================================================================
 
+  // True when any bit is X or Z. Icarus 13's $isunknown returns 1 on some
+  // known values (an array word at a computed index, a masked task argument
+  // late in this run), so the bench does not use it.
+  function automatic bit unknown_bits(input logic [127:0] value);
+    return (value ^ value) !== '0;
+  endfunction
+
   task automatic check_output(input string name, input logic [15:0] value, input int width, input logic must_be_zero);
     logic [15:0] mask;
     mask = 16'hFFFF >> (16 - width);
     check_count++;
-    if ($isunknown(value & mask)) begin
+    if (unknown_bits(value & mask)) begin
       fail(name, value & mask, width, "unknown");
     end else if (must_be_zero && ((value & mask) != 0)) begin
       fail(name, value & mask, width, "not 0 in reset");
@@ -128,13 +157,17 @@ module iqc_four_state_tb;
   endtask
 
   task automatic fail(input string name, input logic [15:0] value, input int width, input string reason);
+    if (width == 1) begin
+      fail_text($sformatf("%s %s (%b)", name, reason, value[0]));
+    end else begin
+      fail_text($sformatf("%s %s (%h)", name, reason, value));
+    end
+  endtask
+
+  task automatic fail_text(input string text);
     fail_count++;
     if (fail_count == 1) begin
-      if (width == 1) begin
-        $display("FOUR_STATE FAIL %s %s (%b) at %0.4f ns", name, reason, value[0], $realtime);
-      end else begin
-        $display("FOUR_STATE FAIL %s %s (%h) at %0.4f ns", name, reason, value, $realtime);
-      end
+      $display("FOUR_STATE FAIL %s at %0.4f ns", text, $realtime);
       $finish;
     end
   endtask
@@ -152,6 +185,132 @@ module iqc_four_state_tb;
       check_output("scan_out",    scan_out,    16, zero_armed && !(core_rst_n && rx_rst_n && cfg_rst_n));
     end
   end
+
+  // Every symbol of the case, sampled at each core_clk edge before that edge
+  // updates any flop: sym_data known (no bit X or Z) and equal to the case's
+  // word, in four-state comparison; no symbol beyond the case's count
+  always @(posedge core_clk) begin
+    if (sym_armed && sym_valid === 1'b1) begin
+      check_count++;
+      if (unknown_bits(sym_data)) begin
+        fail_text($sformatf("sym_data unknown (%h) at symbol %0d of %0d", sym_data, sym_seen, sym_expected));
+      end else if (sym_seen >= sym_expected) begin
+        fail_text($sformatf("symbol %0d beyond the %0d of case %s (%h)", sym_seen, sym_expected, CASE, sym_data));
+      end else if (sym_data !== sym_words[sym_seen]) begin
+        fail_text($sformatf("symbol %0d of case %s: expected %h, seen %h", sym_seen, CASE,
+                            sym_words[sym_seen], sym_data));
+      end
+      sym_seen++;
+    end
+  end
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  // Inputs change at falling edges of their own clock, half a period from
+  // the rising edge that samples them.
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", CASE, "/"};
+    $readmemh({folder, "counts.hex"}, counts);
+    if (unknown_bits(counts[0]) || counts[0] == 0 || counts[0] > RX_DEPTH || counts[1] != SET_WORDS
+        || counts[2] == 0 || counts[2] > REG_DEPTH || counts[3] == 0 || counts[3] > SYM_DEPTH) begin
+      fail_text($sformatf("case %s: counts %h %h %h %h do not fit the bench", CASE, counts[0],
+                          counts[1], counts[2], counts[3]));
+    end
+    $readmemh({folder, "rx.hex"}, rx_lines, 0, counts[0] - 1);
+    $readmemh({folder, "coef.hex"}, coef_words, 0, SET_WORDS - 1);
+    $readmemh({folder, "regs.hex"}, reg_writes, 0, counts[2] - 1);
+    $readmemh({folder, "sym.hex"}, sym_words, 0, counts[3] - 1);
+    if (unknown_bits(rx_lines[counts[0] - 1]) || unknown_bits(coef_words[SET_WORDS - 1])
+        || unknown_bits(reg_writes[counts[2] - 1]) || unknown_bits(sym_words[counts[3] - 1])) begin
+      fail_text($sformatf("case %s: a file is shorter than its count", CASE));
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    int waited;
+    @(negedge cfg_clk);
+    cfg_awaddr  = address;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_awvalid = 1'b1;
+    cfg_wvalid  = 1'b1;
+    cfg_bready  = 1'b1;
+    waited      = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > AXI_WAIT) fail_text($sformatf("write to %h not accepted in %0d cycles", address, AXI_WAIT));
+    end while (!(cfg_awready === 1'b1 && cfg_wready === 1'b1));
+    @(negedge cfg_clk);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    waited      = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > AXI_WAIT) fail_text($sformatf("no response to the write to %h in %0d cycles", address, AXI_WAIT));
+    end while (cfg_bvalid !== 1'b1);
+    if (cfg_bresp !== 2'b00) fail_text($sformatf("write to %h: response %b", address, cfg_bresp));
+    @(negedge cfg_clk);
+    cfg_bready = 1'b0;
+  endtask
+
+  task automatic load_coefficients();
+    int waited;
+    for (int i = 0; i < SET_WORDS; i++) begin
+      @(negedge core_clk);
+      coef_valid = 1'b1;
+      coef_pair  = i[7:0];
+      coef_data  = coef_words[i];
+      waited     = 0;
+      do begin
+        @(posedge core_clk);
+        if (++waited > COEF_WAIT) fail_text($sformatf("coef_ready low for %0d cycles at pair %0d", COEF_WAIT, i));
+      end while (coef_ready !== 1'b1);
+    end
+    @(negedge core_clk);
+    coef_valid = 1'b0;
+  endtask
+
+  task automatic play_rx();
+    for (int i = 0; i < counts[0]; i++) begin
+      @(negedge rx_clk);
+      rx_valid = rx_lines[i][41];
+      rx_start = rx_lines[i][40];
+      rx_data  = rx_lines[i][39:0];
+    end
+    @(negedge rx_clk);
+    rx_valid = 1'b0;
+    rx_start = 1'b0;
+  endtask
+
+  task automatic run_traffic();
+    int quiet;
+    int last;
+
+    load_case();
+    for (int i = 0; i < counts[2]; i++) axi_write(reg_writes[i][43:32], reg_writes[i][31:0]);
+    load_coefficients();
+    sym_expected = counts[3];
+    sym_armed    = 1'b1;
+    play_rx();
+    quiet = 0;
+    last  = sym_seen;
+    while (sym_seen < sym_expected) begin
+      @(posedge core_clk);
+      if (sym_seen != last) begin
+        last  = sym_seen;
+        quiet = 0;
+      end else if (++quiet > SYMBOL_WAIT) begin
+        fail_text($sformatf("case %s: %0d of %0d symbols, then none for %0d cycles", CASE, sym_seen,
+                            sym_expected, SYMBOL_WAIT));
+      end
+    end
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+    $display("case %s: %0d of %0d symbols known and equal to the case", CASE, sym_seen, sym_expected);
+  endtask
 
   // ==========================================================================
   // Sequence
@@ -213,9 +372,12 @@ module iqc_four_state_tb;
     hold_resets();
     repeat (RUN_CYCLES) @(posedge core_clk);
 
+    // Registers, coefficient set 0 and the rx lines of the case
+    run_traffic();
+
     @(negedge core_clk);
     done = 1'b1;
-    if (fail_count == 0 && check_count > 0) begin
+    if (fail_count == 0 && check_count > 0 && sym_seen == sym_expected && sym_expected > 0) begin
       $display("FOUR_STATE PASS %0d checks", check_count);
     end else begin
       $display("FOUR_STATE FAIL %0d failures in %0d checks", fail_count, check_count);
@@ -225,7 +387,7 @@ module iqc_four_state_tb;
 
   // Watchdog
   initial begin
-    #(2000);
+    #(20000);
     if (!done) begin
       $display("FOUR_STATE FAIL sequence did not finish by %0.4f ns", $realtime);
       $finish;

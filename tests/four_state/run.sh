@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : four-state reset check in Icarus Verilog
+# run.sh : four-state check in Icarus Verilog, resets and traffic
 # ============================================================================
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/four_state
+# FOUR_STATE_BUILD names the build folder, so that a fault run has its own.
+build=${FOUR_STATE_BUILD:-$root/build/four_state}
 cd "$root"
 mkdir -p "$build"
 
