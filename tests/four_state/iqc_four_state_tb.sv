@@ -208,8 +208,11 @@ module iqc_four_state_tb;
   // Traffic
   // ==========================================================================
 
-  // Inputs change at falling edges of their own clock, half a period from
-  // the rising edge that samples them.
+  // The locked bench's own master tasks do not build in Icarus 13, which has
+  // no unpacked array parameters, so this bench keeps a minimal master: no
+  // resets in traffic, no reads, one coefficient set. Inputs change at
+  // falling edges of their own clock, half a period from the rising edge
+  // that samples them.
 
   task automatic load_case();
     string folder;
